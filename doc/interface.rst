@@ -1,0 +1,178 @@
+Mahaleb-CCD interface
+=====================
+
+This is what the block shows at its ports and registers. The function behind
+them is given in the specification.
+
+Ports
+-----
+
+================  =====  =====  ======  =====================================================
+port              dir    width  clock   function
+================  =====  =====  ======  =====================================================
+clk               in     1      -       core clock, 709 ps
+rst_n             in     1      async   core reset, active low
+s_new_tdata       in     128    clk     new-pass pixels, four a beat
+s_new_tvalid      in     1      clk     beat valid
+s_new_tlast       in     1      clk     last beat of a tile (beat 511)
+s_new_tuser       in     32     clk     navigation prior, sampled on a tile's first beat
+s_new_tready      out    1      clk     beat accepted when high with tvalid
+s_ref_tdata       in     128    clk     reference pixels
+s_ref_tvalid      in     1      clk     beat valid
+s_ref_tlast       in     1      clk     last beat of a tile
+s_ref_tready      out    1      clk     beat accepted when high with tvalid
+m_coh_tdata       out    64     clk     four 16-bit coherence values
+m_coh_tvalid      out    1      clk     beat valid
+m_coh_tlast       out    1      clk     last beat of a tile
+m_coh_tready      in     1      clk     consumer accepts the beat
+pclk              in     1      -       APB clock, 5 ns, asynchronous to clk
+presetn           in     1      async   APB reset, active low
+apb_paddr         in     12     pclk    byte address
+apb_psel          in     1      pclk    select
+apb_penable       in     1      pclk    access phase
+apb_pwrite        in     1      pclk    write
+apb_pwdata        in     32     pclk    write data
+apb_prdata        out    32     pclk    read data, valid with pready
+apb_pready        out    1      pclk    access ends
+apb_pslverr       out    1      pclk    access failed, valid with pready
+irq               out    1      pclk    any enabled event flag set
+scan_en           in     1      -       scan shift enable
+test_mode         in     1      -       reset bypass for test
+scan_in           in     16     -       scan chain inputs
+scan_out          out    16     -       scan chain outputs (0 in the RTL)
+================  =====  =====  ======  =====================================================
+
+The streams follow AXI4-Stream: a beat transfers in a cycle in which tvalid
+and tready are both high. The block raises ``s_*_tready`` without waiting for
+``s_*_tvalid``, may drop it in any cycle, and holds every stream ready low
+while ``rst_n`` is asserted and until the core has left reset.
+``m_coh_tvalid`` never falls before its beat is taken and ``m_coh_tdata`` and
+``m_coh_tlast`` stay stable while it waits.
+
+The APB slave follows AMBA APB with wait states and error response. Accesses
+to registers of the ``pclk`` domain end in the access phase's first cycle.
+Accesses that need the core (commit, event clear, core status and knots) hold
+``apb_pready`` low until the core answers, usually 4 to 8 ``pclk`` cycles.
+
+Registers
+---------
+
+Byte addresses; every register is 32 bits wide and word aligned. Fields not
+listed read 0 and ignore writes. An address not in the table ends with
+``PSLVERR`` and reads 0. A write to a read-only register is ignored without
+error.
+
+=======  =============  ======  =======  ===============================================
+address  name           access  reset    function
+=======  =============  ======  =======  ===============================================
+0x000    ID             RO      -        0x4D43_4344
+0x010    AMP_SHIFT      RW      6        [3:0] amplitude shift of the chips
+0x014    SCORE_MIN      RW      0x4000   [15:0] least score of a valid knot (unsigned)
+0x018    TILES_PER_ROW  RW      64       [6:0] tiles in a row, 1 to 64; 0 and above 64 mean 64
+0x020    COMMIT         WO      -        [0] commit the three fields above, [1] swath start
+0x024    STATUS         RO      -        [0] core in reset, [1] commit pending
+0x030    EVENTS         RO/W1C  0        event flags, below; writing 1 clears (core)
+0x034    EVENT_ENABLE   RW      0        [4:0] events that raise irq
+0x040    TILE_COUNT     RO      0        tiles whose last beat has left (core)
+0x044    LATENCY        RO      0        [7:0] read, [15:8] window latency in cycles,
+                                         [31:16] cycles between the last two pass starts (core)
+0x800    KNOT           RO      -        knot ``k`` at 0x800 + 8 k (bits 31:0) and
+                                         0x804 + 8 k (bits 63:32), ``k`` from 0 to 255 (core)
+=======  =============  ======  =======  ===============================================
+
+``k`` is the warp grid address ``{row parity, column, chip}``; the knot word
+is given in the specification. Registers marked core are served by the core:
+the value is captured by the core at the request into a holding register and
+returned with ``pready``.
+
+Event flags (EVENTS and EVENT_ENABLE):
+
+===  ==============  ==============================================================
+bit  name            set when
+===  ==============  ==============================================================
+0    NEW_FRAMING     a new-pass tile ended faulty
+1    REF_FRAMING     a reference tile ended faulty
+2    PRIOR_CLAMPED   a tile's rounded prior was clamped to 6 pixels
+3    KNOT_FALLBACK   a knot fell back to the prior
+4    TILE_DONE       a tile's last output beat left the block
+===  ==============  ==============================================================
+
+The flags are kept in the core, sticky, and read through a synchronizer, so
+EVENTS shows a new flag a few ``pclk`` cycles after the event. A write of 1
+to a bit sends a clear to the core; the access ends when the core has cleared
+it. ``irq`` is high while any flag is set whose enable bit is set.
+``rst_n`` clears the flags. ``presetn`` clears EVENT_ENABLE, so ``irq`` falls.
+
+Configuration commit
+--------------------
+
+AMP_SHIFT, SCORE_MIN and TILES_PER_ROW are staged in the APB slave. A write to
+COMMIT with bit 0 set sends all three to the core; the access ends when the
+core has taken them. The core uses the committed values from the first tile
+whose first beat is accepted on either stream after that. TILES_PER_ROW, and
+the restart at row 0, column 0, take effect only when bit 1 (swath start) was
+set in the same write. A write with bit 0 clear does nothing.
+
+Where requests meet
+-------------------
+
+===========================================  ========================================================
+requests                                     outcome
+===========================================  ========================================================
+chip store: stream chip write and            the stream write takes the cycle; the correlator's read
+correlator read in one cycle                 waits one cycle
+warp grid: knot load of a pass start,        the pass's knot load first, then the correlator's knot
+correlator knot write, APB knot read         write, then the APB read; a knot write waits until the
+                                             pass before it has loaded its knots, so a pass always
+                                             sees the knots of its own row and the previous one
+APB knot read of a knot being written        the read returns the whole old or the whole new word;
+                                             which one depends on the order in the cycle above
+tile buffer copies: a stream's next tile     the stream holds ready low until the pass that read that
+and a pass still reading that copy           copy has issued its last read
+a stream's first beat of a tile and an       the stream holds ready low until the correlation of the
+unfinished correlation                       previous tile has finished
+output credits                               a group is issued only with a free credit; credits
+                                             return as beats leave, so the FIFO never overflows
+commit and a tile boundary in one cycle      the commit applies to the next tile that starts after the
+                                             cycle in which the core takes it; the tile starting in
+                                             that cycle keeps the previous set
+commit or event clear while the core is      the access ends with PSLVERR and has no effect
+in reset
+core status or knot read while the core      the access ends with PSLVERR and reads 0
+is in reset, or when the core enters
+reset before it answers
+APB write and read of one pclk register      APB is one access at a time; a read returns the last
+                                             written value
+EVENTS clear and a new event in one cycle    the new event stays set
+two streams' tile ends in one cycle          both are taken; the knots are written after both
+===========================================  ========================================================
+
+Resets at the ports
+-------------------
+
+=====================================  ===========================================================
+situation                              seen at the ports
+=====================================  ===========================================================
+``rst_n`` low                          ``s_*_tready`` and ``m_coh_tvalid`` low; core APB accesses
+                                       end with PSLVERR; STATUS[0] reads 1
+first cycle after the core leaves      streams may be ready; the first accepted beat on each
+reset                                  stream is beat 0 of a tile; the first tile is at row 0,
+                                       column 0, with the default configuration
+``presetn`` low                        ``apb_pready`` low, ``irq`` low; stream traffic continues
+                                       unchanged
+first access after ``presetn`` ends    registers read their defaults; the core keeps the last
+                                       committed configuration
+=====================================  ===========================================================
+
+Minimum lengths: ``rst_n`` 25 ns, ``presetn`` 35 ns (derived in the
+specification). Both may be asserted in any cycle of any clock, alone or
+together.
+
+Integration
+-----------
+
+``s_*`` and ``m_coh_*`` are timed against ``clk`` with 320 ps (inputs and
+``s_*_tready``) and 285 ps (``m_coh_*``) of external delay from the mean clock
+arrival at the registers. APB ports have 2.5 ns against ``pclk``. Each port
+has a register next to its pin. Outside drivers are taken as
+``BUFx4_ASAP7_75t_L`` and output loads as 10 fF.
