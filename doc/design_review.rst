@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by a reading of the plan alone. Each row gives the failing
+case, its severity, the fix that the specification now carries (or the reason
+for none) and the testbench run or flow run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+First review
+------------
+
+====  ========  ===========================================  =============================================  ================================
+id    severity  failing case                                 fix                                            covered by
+====  ========  ===========================================  =============================================  ================================
+R1    serious   A source pauses after beat 447. The knots    A pass starts only after both streams have     ``stalls`` (long pause after the
+                are written about 930 cycles after beat 0,   delivered the tile's end.                      chip lines on each stream)
+                so the pass reads line 56 from a copy that
+                still holds the previous tile.
+R2    serious   The latency table put tvalid in cycle 22     Pixel alignment in the read cycle, output      ``workload`` (window latency
+                with no reserve, gave the FIFO no cycle and  register as FIFO head with pass-through,       exactly 21, read latency 1);
+                left the normalizer 6 stages for about 7.6   seven normalizer stages with the algorithm     placed timing at SS
+                stages of logic.                             and stage delays in the specification.
+R3    serious   The offset varied only with the line, so     Bilinear interpolation between four knots,     ``swath``
+                the misregistration stepped by about 0.35    with the left neighbour's knots for the left
+                pixel at every tile column boundary.         half.
+R4    minor     int8 MACs read an amplitude of 200 as -56,   Unsigned 8 by 8 MACs with 24-bit sums.         ``errors`` (saturated amplitudes
+                so a saturated pair scored 1.                                                               in both chips)
+R5    minor     At three lanes the correlator bounds a tile  Three lanes is not a choice of this design.    first synthesis record in runs/
+                at about 930 cycles against 733; at one      One lane only if the first count lies nearer
+                lane the window latency is 23 to 24.         76,000 there, after two stages are removed.
+R6    serious   After reset tile 1's reference chip 2 is     A tile's first beat is accepted only after     ``first_tiles``
+                written while tile 0's correlator still      the previous tile's correlation has finished.
+                reads it, so tile 0's lower knot mixes two
+                tiles.
+R7    serious   rst_n in mid-tile on both streams at         Sources restart at a tile start after rst_n;   ``reset_core``, ``errors``
+                different beats leaves the streams paired    a TLAST on any other beat ends the tile as
+                one tile apart, or the block waits for       faulty and flagged, with prior knots, and the
+                knots that never come.                       block never waits.
+R8    serious   The first tile row interpolates toward the   Previous-row and left-neighbour flags,         four-state simulation from reset;
+                previous row's lower knot, which no          cleared by reset and swath start; the tile's   ``swath``
+                correlator wrote (X in a four-state run).    own knots stand in.
+R9    serious   rst_n clears the core's capture register     Holding registers that no reset clears;        ``reset_core``, ``reset_apb``
+                while PRDATA is sampled, tearing the word;   configuration reaches the core only on a
+                presetn alone sets TILES_PER_ROW back        commit, TILES_PER_ROW only at a swath start.
+                mid-row.
+R10   serious   At 62% the outline is about 234 by 180 um,   The two macros of a bank abut and take one     floorplan check in CI; first
+                and four 21.6 um macros with halos need      halo as a pair; the floorplan script derives   placed run
+                92.4 um a buffer, 186.8 um for both.         the column height from the outline, with a
+                                                             three-high fallback.
+R11   minor     A 25 fF SRAM clock pin on a register leaf    Each SRAM clock pin gets a leaf buffer of its  skew script on the routed
+                slows it by about 33 ps, outside the 30 ps   own; port registers balanced within 30 ps.     database; sign-off clocks check
+                port window.
+====  ========  ===========================================  =============================================  ================================
+
+Second review
+-------------
+
+====  ========  ===========================================  =============================================  ================================
+id    severity  failing case                                 fix                                            covered by
+====  ========  ===========================================  =============================================  ================================
+S1    serious   Identical passes, prior 0, amplitude 50      The peak is chosen by the zero-mean            ``errors``
+                with a bright column 24: raw sums of         normalized score, computed with the window
+                products peak at +1 pixel and write a valid  sums and energies beside the products.
+                knot of about +1.17 pixels.
+S2    serious   The left-neighbour flag stays set at column  The left flag is clear at column 0 of every    ``swath``
+                0 of a new tile row, so the first tile of    row.
+                each row blends with the previous row's
+                last column.
+S3    serious   Offsets held flat past pixel 16 and line 48  The knot-to-knot slope continues past the      ``swath``
+                step by half a pixel at tile borders, and    knots, and every lane has its own offset.
+                lanes share one offset.
+S4    serious   presetn clears the commit toggle; if the     The commit fields sit in transfer registers    ``reset_apb``, ``reset_both``
+                toggle reaches the core before the reset     that no reset clears, and the core acts only
+                indication, the core commits defaults.       when the crossed presetn stayed inactive for
+                                                             two clk cycles after the toggle.
+S5    serious   The asynchronous assertion of the reset      Two ordinary flops follow each reset           ``reset_core``; reset paths timed
+                synchronizer reaches synchronous-reset       synchronizer before any synchronous reset      by the sign-off constraints
+                flops inside their setup window, so          uses it, and the minimum reset length
+                tready and tvalid can go metastable.         includes them.
+====  ========  ===========================================  =============================================  ================================
