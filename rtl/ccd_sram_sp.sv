@@ -1,0 +1,20 @@
+module ccd_sram_sp (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
