@@ -55,9 +55,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb",
+      "+test=swath",
+      "+test=first_tiles",
+      "+test=stalls +seed=3",
+      "+test=swath +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
