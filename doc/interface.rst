@@ -50,7 +50,10 @@ while ``rst_n`` is asserted and until the core has left reset.
 ``m_coh_tlast`` stay stable while it waits.
 
 The APB slave follows AMBA APB with wait states and error response. Accesses
-to registers of the ``pclk`` domain end in the access phase's first cycle.
+to registers of the ``pclk`` domain end in the access phase's first cycle,
+except that an access started within 30 ns (six ``pclk`` cycles) after
+``presetn`` rises waits, at most five cycles, until the slave has left its own
+reset.
 Accesses that need the core (commit, event clear, core status and knots) hold
 ``apb_pready`` low until the core answers, usually 4 to 8 ``pclk`` cycles.
 

@@ -116,8 +116,10 @@ the normalizer's 16-bit output. The score is a 17-bit signed value, 65,536
 meaning a correlation of 1. A zero ``Dn(s)`` or ``Dr`` gives a score of 0.
 
 Raw sums of products would pick a wrong peak next to bright pixels even for
-identical passes. The normalized score is what makes the peak follow the
-pattern and not the brightness.
+identical passes. The normalized score makes the peak follow the pattern and
+not the brightness. Where the reference chip has no texture along one axis,
+several shifts tie on that axis, the first of them lies on the search edge,
+and the knot falls back to the prior.
 
 The peak ``s* = (u*, v*)`` is the first maximum in the order ``u = -2 .. 2``
 (outer), ``v = -2 .. 2`` (inner), that is, a later shift replaces the peak
@@ -146,7 +148,7 @@ bits     field         meaning
 31:16    pixel         pixel offset, signed, 1/256 pixel
 48:32    score         peak score, signed 17 bits (0 for a faulty tile)
 49       valid         the correlation result is used
-50       edge          the peak lies on the search edge
+50       edge          the peak lies on the search edge (0 for a faulty tile)
 51       clamped       the prior was clamped
 52       faulty        the tile was faulty on either stream
 63:53    zero

@@ -72,7 +72,7 @@ module ccd_apb
   logic                  commit_waiting_apb;
 
   apb_state_t            state;
-  logic                  setup;
+  logic                  start;
   logic                  word_aligned;
   logic [9:0]            word;
   logic                  hit_id;
@@ -129,7 +129,9 @@ module ccd_apb
   assign commit_waiting_apb = mirror[EVENT_BITS];
 
   // address decode
-  assign setup = apb_psel && !apb_penable;
+  // an access whose setup phase fell while the slave was still in reset is taken in its
+  // access phase, since the master may start in the first cycle after presetn rises
+  assign start = apb_psel;
   assign word_aligned = (apb_paddr[1:0] == 2'b00);
   assign word = apb_paddr[11:2];
 
@@ -200,7 +202,7 @@ module ccd_apb
       end
       case (state)
         APB_IDLE: begin
-          if (setup) begin
+          if (start) begin
             if (needs_core && core_reset_apb) begin
               state <= APB_DONE;
               apb_pready <= 1'b1;
@@ -253,7 +255,7 @@ module ccd_apb
       score_min_q <= SCORE_MIN_RESET;
       tiles_per_row_q <= TILES_PER_ROW_RESET;
       event_enable_q <= '0;
-    end else if (state == APB_IDLE && setup && apb_pwrite) begin
+    end else if (state == APB_IDLE && start && apb_pwrite) begin
       if (hit_amp_shift) begin
         amp_shift_q <= apb_pwdata[3:0];
       end
@@ -270,7 +272,7 @@ module ccd_apb
   end
 
   always_ff @(posedge pclk) begin
-    if (state == APB_IDLE && setup && needs_core) begin
+    if (state == APB_IDLE && start && needs_core) begin
       xfer_kind <= apb_pwrite ? (hit_commit ? CMD_COMMIT : CMD_CLEAR) : CMD_READ;
       xfer_amp_shift <= amp_shift_q;
       xfer_score_min <= score_min_q;
