@@ -130,10 +130,12 @@ correlator knot write, APB knot read         write, then the APB read; a knot wr
                                              sees the knots of its own row and the previous one
 APB knot read of a knot being written        the read returns the whole old or the whole new word;
                                              which one depends on the order in the cycle above
-tile buffer copies: a stream's next tile     the stream holds ready low until the pass that read that
-and a pass still reading that copy           copy has issued its last read
-a stream's first beat of a tile and an       the stream holds ready low until the correlation of the
-unfinished correlation                       previous tile has finished
+tile buffer copies: a stream's next tile     the stream takes at most the tile's first two beats into
+and a pass still reading that copy           its port register and skid buffer, then holds ready low
+                                             until the pass that read that copy has issued its last read
+a stream's first beat of a tile and an       the stream takes at most two beats, as above, then holds
+unfinished correlation                       ready low until the correlation of the previous tile has
+                                             finished
 output credits                               a group is issued only with a free credit; credits
                                              return as beats leave, so the FIFO never overflows
 commit and a tile boundary in one cycle      the commit applies to the next tile that starts after the

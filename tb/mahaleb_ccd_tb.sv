@@ -73,11 +73,19 @@ module mahaleb_ccd_tb;
     int last_beat [2];
     bit tlast_missing [2];
     bit pause [2];
+    bit lead_pause [2];
+    bit started [2];
+    realtime start_time [2];
     bit ended [2];
     realtime end_time [2];
     realtime both_end_time;
     bit first_out_seen;
     realtime first_out_time;
+    longint first_valid_cycle = -1;
+    longint valid_cycle_255 = -1;
+    longint valid_cycle_256 = -1;
+    int hold_beat [2] = '{-1, -1};
+    int hold_cycles [2];
     bit done;
     longint done_cycle;
     bit discarded;
@@ -330,6 +338,19 @@ module mahaleb_ccd_tb;
     else entry.tile.ref_faulty = missing || last_beat != BEATS - 1;
   endfunction
 
+  // a tile's correlation needs its first beat on both streams, so the next
+  // tile must not start before that. the input register and its skid entry
+  // may still take the first two beats of the next tile
+  function automatic void check_admission(int stream, int index);
+    tile_entry previous;
+    if (index == 0) return;
+    previous = entries[index - 1];
+    if (previous.discarded) return;
+    if (!(previous.started[1 - stream] && previous.start_time[1 - stream] < $realtime))
+      fail($sformatf("%s tile %0d (%s) starts before the %s stream started tile %0d", stream == 0 ? "new" : "ref", index,
+                     entries[index].label, stream == 0 ? "ref" : "new", index - 1));
+  endfunction
+
   // stream sources
   task automatic stream_step(int stream);
     logic ready;
@@ -343,6 +364,11 @@ module mahaleb_ccd_tb;
     end
     if (stream_valid[stream] === 1'b1 && ready === 1'b1) begin
       entry = entries[stream_index[stream]];
+      if (stream_beat[stream] == 0) begin
+        entry.started[stream] = 1;
+        entry.start_time[stream] = $realtime;
+      end
+      if (stream_beat[stream] == 2) check_admission(stream, stream_index[stream]);
       if (stream_beat[stream] == entry.final_beat(stream)) begin
         entry.ended[stream] = 1;
         entry.end_time[stream] = $realtime;
@@ -357,6 +383,10 @@ module mahaleb_ccd_tb;
       holding = 1;
     end
     if (!holding) begin
+      if (stream_index[stream] < entries.size() && stream_beat[stream] == 0 && entries[stream_index[stream]].lead_pause[stream]) begin
+        entries[stream_index[stream]].lead_pause[stream] = 0;
+        stream_stall[stream] = pause_cycles;
+      end
       if (stream_stall[stream] > 0) begin
         stream_stall[stream]--;
         stream_valid[stream] <= 1'b0;
@@ -380,6 +410,23 @@ module mahaleb_ccd_tb;
   end
 
   // output consumer and scoreboard
+  bit ready_draw;
+  int consumer_hold = 0;
+
+  function automatic void note_valid(tile_entry entry);
+    if (out_beat == 0 && entry.first_valid_cycle < 0) entry.first_valid_cycle = cycle;
+    if (out_beat == 255 && entry.valid_cycle_255 < 0) entry.valid_cycle_255 = cycle;
+    if (out_beat == 256 && entry.valid_cycle_256 < 0) entry.valid_cycle_256 = cycle;
+  endfunction
+
+  function automatic void start_hold(tile_entry entry);
+    for (int hold = 0; hold < 2; hold++)
+      if (entry.hold_beat[hold] == out_beat) begin
+        entry.hold_beat[hold] = -1;
+        consumer_hold = entry.hold_cycles[hold];
+      end
+  endfunction
+
   task automatic take_beat();
     tile_entry entry;
     logic [63:0] expected;
@@ -448,7 +495,11 @@ module mahaleb_ccd_tb;
           fail("m_coh_tdata or m_coh_tlast changed while waiting");
       end
 
-      if (m_coh_tvalid === 1'b1 && m_coh_tready === 1'b1 && rst_n === 1'b1) take_beat();
+      if (m_coh_tvalid === 1'b1 && rst_n === 1'b1 && out_index < entries.size()) note_valid(entries[out_index]);
+      if (m_coh_tvalid === 1'b1 && m_coh_tready === 1'b1 && rst_n === 1'b1) begin
+        take_beat();
+        if (out_index < entries.size()) start_hold(entries[out_index]);
+      end
     end
 
     previous_valid = m_coh_tvalid;
@@ -456,7 +507,9 @@ module mahaleb_ccd_tb;
     previous_data = m_coh_tdata;
     previous_last = m_coh_tlast;
     previous_rst_n = rst_n;
-    m_coh_tready <= stimulus::random_chance(2, ready_percent);
+    ready_draw = stimulus::random_chance(2, ready_percent);
+    m_coh_tready <= ready_draw && consumer_hold == 0;
+    if (consumer_hold > 0) consumer_hold--;
   end
 
   // port outputs come from registers, so they move only at their own clock edge
@@ -731,6 +784,7 @@ module mahaleb_ccd_tb;
     if (check_latency && expected_tile_count > 0) begin
       apb_master::apb_read(ADDR_LATENCY, data);
       if (data[7:0] !== 8'd1) fail($sformatf("LATENCY read field %0d", data[7:0]));
+      if (data[15:8] < 8'd21) fail($sformatf("LATENCY window field %0d, below the 21 cycles of the pipeline", data[15:8]));
     end
   endtask
 
@@ -836,6 +890,16 @@ module mahaleb_ccd_tb;
       plan(stimulus::random_tile($sformatf("random %0d.%0d", scene_row, i), generator, 64 * scene_row, 32 * i));
   endtask
 
+  // with the consumer always ready the first beat of a tile follows its pass
+  // start by a fixed number of cycles
+  function automatic void check_pass_interval(logic [31:0] latency, int index);
+    longint spacing;
+    spacing = entries[index].first_valid_cycle - entries[index - 1].first_valid_cycle;
+    if (latency[31:16] !== 16'(spacing))
+      fail($sformatf("LATENCY pass interval %0d, first beats of tiles %0d and %0d are %0d cycles apart", latency[31:16],
+                     index - 1, index, spacing));
+  endfunction
+
   task automatic test_workload();
     logic [31:0] latency;
     longint worst;
@@ -856,10 +920,12 @@ module mahaleb_ccd_tb;
     if (latency[15:8] != 21) fail($sformatf("window latency %0d, expected 21", latency[15:8]));
     if (latency[7:0] != 1) fail($sformatf("read latency %0d, expected 1", latency[7:0]));
     if (latency[31:16] > 1100 || latency[31:16] < 1050) fail($sformatf("pass start interval %0d", latency[31:16]));
+    check_pass_interval(latency, entries.size() - 1);
     check_quiet();
   endtask
 
   task automatic test_stalls();
+    tile_entry entry;
     gap_percent[0] = stimulus::random_range(3, 10, 50);
     gap_percent[1] = stimulus::random_range(3, 10, 50);
     ready_percent = stimulus::random_range(3, 30, 90);
@@ -874,6 +940,23 @@ module mahaleb_ccd_tb;
     wait_output_done();
     ready_percent = 15;
     plan_row(2, 3, 2);
+    check_quiet();
+
+    // new pass paused after its chip lines, on both tile parities
+    ready_percent = 70;
+    for (int i = 0; i < 2; i++) begin
+      entry = stimulus::scene_tile($sformatf("late new end %0d", i), 80 + i, STYLE_TEXTURE, 192, 32 * i, -3, 1, -3, 1, -768, 230, 0);
+      entry.pause[0] = 1;
+      plan(entry);
+    end
+    check_quiet();
+
+    // one stream starts its tile late, so the other runs a tile ahead
+    plan_row(1, 3, 4);
+    plan_row(2, 3, 5);
+    entries[entries.size() - 2].lead_pause[1] = 1;
+    plan_row(2, 3, 6);
+    entries[entries.size() - 2].lead_pause[0] = 1;
     check_quiet();
   endtask
 
@@ -945,6 +1028,24 @@ module mahaleb_ccd_tb;
     plan(entry);
     if (knot_line(entry.tile.knot[0]) != 0 || knot_pixel(entry.tile.knot[0]) != 0)
       fail("bright column knot is not (0, 0) in the model");
+
+    // identical passes of amplitudes 100 and 164 in equal numbers on every
+    // chip line, so the window energy Dn of every even pixel shift is 2^26
+    entry = new("balanced chips");
+    for (int y = 0; y < tile_lines; y++)
+      for (int x = 0; x < tile_pixels; x += 2) begin
+        bit swap;
+        swap = (stimulus::hash_point(47, y, x) & 32'd1) != 0;
+        entry.tile.new_pixel[y][x] = 32'(64 * (swap ? 164 : 100));
+        entry.tile.new_pixel[y][x + 1] = 32'(64 * (swap ? 100 : 164));
+        entry.tile.ref_pixel[y][x] = entry.tile.new_pixel[y][x];
+        entry.tile.ref_pixel[y][x + 1] = entry.tile.new_pixel[y][x + 1];
+      end
+    plan(entry);
+    for (int chip = 0; chip < 2; chip++)
+      if (entry.tile.peak_u[chip] != 0 || entry.tile.peak_v[chip] != 0 || !entry.tile.knot[chip][KNOT_VALID])
+        fail($sformatf("balanced chips knot %0d peaks at (%0d, %0d) in the model", chip, entry.tile.peak_u[chip],
+                       entry.tile.peak_v[chip]));
     plan(stimulus::random_tile("last", 3, 192, 96));
     check_quiet();
     clear_events(5'h15);
@@ -1366,15 +1467,47 @@ module mahaleb_ccd_tb;
   endtask
 
   task automatic test_first_tiles();
+    tile_entry entry;
+    logic [31:0] latency;
+    longint spacing;
+    int expected_window;
     plan(stimulus::scene_tile("first", 70, STYLE_TEXTURE, 0, 0, 1, -1, 1, 0, 256, -200, 0));
     plan(stimulus::scene_tile("second", 71, STYLE_TEXTURE, 0, 32, -2, 3, -1, 3, -512, 700, 0));
     plan(stimulus::scene_tile("third", 72, STYLE_TEXTURE, 0, 64, 0, 0, 1, 1, 0, 0, 20));
+
+    // interval of the first two passes, read before the third pass starts
+    while (!entries[1].first_out_seen) @(posedge clk);
+    apb_master::apb_read(ADDR_LATENCY, latency);
+    if (entries[2].first_valid_cycle >= 0) fail("third tile output before the pass interval was read");
+    check_pass_interval(latency, 1);
     check_quiet();
     for (int k = 0; k < 6; k++) begin
       apb_master::read_knot(k, 0);
       apb_master::read_knot(k, 1);
     end
     plan_row(2, 3, 1);
+    check_quiet();
+
+    // window latency through the output fifo, one tile at a time: a hold at
+    // beat 40 fills every fifo entry, and a hold at beat 255 makes the
+    // monitored beat 256 wait in the fifo, in another entry in each tile
+    spacing = entries[0].valid_cycle_256 - entries[0].valid_cycle_255;
+    for (int step = 0; step < 16; step++) begin
+      entry = stimulus::random_tile($sformatf("held output %0d", step), 3, 64 * (2 + step / 4), 32 * (step % 4));
+      entry.hold_beat = '{40, 255};
+      entry.hold_cycles = '{80, 40 + step};
+      plan(entry);
+      wait_output_done();
+
+      // unheld, beat 256 follows beat 255 by the spacing of the first tile,
+      // and every cycle it waits beyond that adds to its window latency
+      expected_window = 21 + int'(entry.valid_cycle_256 - entry.valid_cycle_255 - spacing);
+      apb_master::apb_read(ADDR_LATENCY, latency);
+      if (latency[15:8] !== 8'(expected_window))
+        fail($sformatf("LATENCY window field %0d in tile %0d, expected %0d", latency[15:8], entries.size() - 1,
+                       expected_window));
+      check_pass_interval(latency, entries.size() - 1);
+    end
     check_quiet();
   endtask
 
