@@ -13,11 +13,12 @@ MACROS = fakeram7_128x64 fakeregfile_128x64
 RTL_FILES = rtl/ccd_pkg.sv $(filter-out rtl/ccd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SOURCES_SCANNED = $(RTL_FILES) $(wildcard flow/* tools/* constraints/* scripts/*) Makefile
 FUNC_SDC = constraints/func.sdc
+SHIFT_MODE_SDC = constraints/shift.sdc
 
 export KIT_DIR = $(KIT)
 export RESULTS = $(FLOW_DIR)
 
-.PHONY: all kit synth floorplan place check_floorplan sim clean FORCE
+.PHONY: all kit synth floorplan place cts route eco final layout_picture check_floorplan sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -56,7 +57,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 # floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(KIT)/lib_ss.list FORCE
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(wildcard $(KIT)/*.lef) $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
 	$(call hash_inputs)
 
 $(FLOW_DIR)/floorplan.odb: export NETLIST = $(SYNTH_DIR)/synth.v
@@ -67,12 +68,74 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 # placement
 place: $(FLOW_DIR)/placed.odb
 
-$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/pdn.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lib_ss.list FORCE
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/pdn.tcl flow/common.tcl $(wildcard flow/scan_stitch.tcl) $(FUNC_SDC) $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
 	$(call hash_inputs)
 
 $(FLOW_DIR)/placed.odb: export SDC = $(FUNC_SDC)
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sha256
 	$(call pnr_run,flow/place.tcl,$(FLOW_DIR)/place.log)
+
+# clock tree
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_MODE_SDC) FORCE
+	$(call hash_inputs,$(CTS_ARGS))
+
+$(FLOW_DIR)/cts.odb: export SDC = $(FUNC_SDC)
+$(FLOW_DIR)/cts.odb: export SHIFT_SDC = $(SHIFT_MODE_SDC)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
+	$(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+# routing
+route: $(FLOW_DIR)/routed.odb
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.odb flow/route.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_MODE_SDC) FORCE
+	$(call hash_inputs)
+
+$(FLOW_DIR)/routed.odb: export SDC = $(FUNC_SDC)
+$(FLOW_DIR)/routed.odb: export SHIFT_SDC = $(SHIFT_MODE_SDC)
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.sha256
+	$(call pnr_run,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+# eco on the routed layout
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/routed.odb flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_MODE_SDC) FORCE
+	$(call hash_inputs)
+
+$(FLOW_DIR)/eco.odb: export SDC = $(FUNC_SDC)
+$(FLOW_DIR)/eco.odb: export SHIFT_SDC = $(SHIFT_MODE_SDC)
+$(FLOW_DIR)/eco.odb: export FINAL_DEF = $(SYNTH_DIR)/final.def
+$(FLOW_DIR)/eco.odb: export FINAL_NETLIST = $(SYNTH_DIR)/final.v
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha256
+	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+
+$(SYNTH_DIR)/final.def $(SYNTH_DIR)/final.v: $(FLOW_DIR)/eco.odb
+	@test -f $@ || { echo "$@ is missing: remove $(FLOW_DIR)/eco.sha256 and run make eco" >&2; exit 1; }
+
+# final views
+final: $(SYNTH_DIR)/final.def $(SYNTH_DIR)/final.v $(SYNTH_DIR)/final.gds
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SYNTH_DIR)/gds.sha256: $(SYNTH_DIR)/final.def flow/stream_gds.py $(KIT)/lef.list $(CELL_GDS) FORCE
+	$(call hash_inputs)
+
+# the SRAM abstracts have no layout, so their cells stay empty in the stream
+$(SYNTH_DIR)/final.gds: $(SYNTH_DIR)/gds.sha256
+	klayout -zz -r flow/stream_gds.py -rd top_name=$(TOP) -rd def_file=$(SYNTH_DIR)/final.def \
+		-rd lef_list=$(KIT)/lef.list -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd cell_gds="$(CELL_GDS)" \
+		-rd allow_empty='fake.*' -rd pins=251 -rd drawn=0 -rd out_file=$@ \
+		> $(SYNTH_DIR)/stream.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/stream.log; exit 1; }
+
+# layout picture
+layout_picture: doc/layout.png
+
+doc/layout.png: $(SYNTH_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SYNTH_DIR)/final.def LEF_LIST=$(KIT)/lef.list IMAGE=$@ \
+		openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # floorplan rules on the layout
 check_floorplan: $(FLOW_DIR)/placed.odb
@@ -85,3 +148,27 @@ sim:
 
 clean:
 	rm -rf $(KIT) $(SYNTH_DIR) $(FLOW_DIR)
+
+# scan chains and reset X
+DFT_DIR = $(BUILD)/dft
+SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MACROS = $(foreach macro,$(MACROS),models/$(macro).sv)
+SCAN_NETLIST = $(SYNTH_DIR)/final.v
+SCAN_CHAINS = $(FLOW_DIR)/scan_chains.tsv
+
+.PHONY: scan_test xprop_test
+
+$(DFT_DIR)/placed.v: $(FLOW_DIR)/placed.odb
+	@mkdir -p $(DFT_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(DFT_DIR)/write_netlist.tcl
+	$(call pnr_run,$(DFT_DIR)/write_netlist.tcl,$(DFT_DIR)/write_netlist.log)
+
+scan_test: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_test --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(DFT_DIR)/scan \
+		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
+
+xprop_test: $(SYNTH_DIR)/synth.v
+	python3 scripts/xprop_reset_test --rtl $(RTL_FILES) --out $(DFT_DIR)/xprop_rtl \
+		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
+	python3 scripts/xprop_reset_test --netlist $(SYNTH_DIR)/synth.v --out $(DFT_DIR)/xprop_synth \
+		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)

@@ -31,6 +31,25 @@ set pin_layer_vertical M5
 set keepout_layers {M1 M2 M3 M4}
 set place_density 0.70
 
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# repair
+# the HB delay cells fall under the fractional drive bar, but hold repair at the SRAM inputs needs about
+# half as many of them as of buffers
+set hold_margin 5
+set slew_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+set route_adjustment 0.25
+set route_iterations 100
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
 proc read_list {path} {
     set file [open $path]
     set lines [split [string trim [read $file]] "\n"]
@@ -44,9 +63,152 @@ proc write_stage {name} {
     write_def $results/$name.def
 }
 
-# timing views at the slow corner
+proc write_figures {name} {
+    global results
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set report [open $results/$name.figures w]
+    puts $report "stage $name"
+    puts $report "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $report "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $report "hold_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    puts $report "cell_count $cells"
+    puts $report "cell_area_um2 [format %.1f $area]"
+    puts $report "slvt_pct [format %.2f [expr {100.0 * $slvt / max($cells, 1)}]]"
+    close $report
+}
+
+# both modes once the tree stands
+# shift mode times the reset pins as clocked inputs (test_mode bypasses the synchronizers), so its hold and
+# removal checks are repaired too
+proc read_modes {} {
+    global kit
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene shift_slow -mode shift -liberty [read_list $kit/lib_ss.list]
+    define_scene shift_fast -mode shift -liberty [read_list $kit/lib_ff.list]
+}
+
+proc add_figure {name key value} {
+    global results
+    set report [open $results/$name.figures a]
+    puts $report "$key $value"
+    close $report
+}
+
+proc count_lines {path pattern} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set file [open $path]
+    set count 0
+    while {[gets $file line] >= 0} {
+        if {[regexp -- $pattern $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+# registers on port paths
+# budgets count from the mean clock arrival, so each register that a port reaches must lie close to it
+set budget_ports {s_new_* s_ref_* m_coh_* apb_* irq scan_in* scan_out*}
+set port_register_window 30.0
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc write_port_registers {name} {
+    global results budget_ports port_register_window
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [[$inst getMaster] getName] 1
+        }
+    }
+    set report [open $results/${name}_ports.rpt w]
+    set worst 0.0
+    foreach clock [all_clocks] {
+        set clock_pins {}
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            set cell [get_cells -of_objects $pin]
+            if {[dict exists $macros [get_property $cell ref_name]]} continue
+            dict set clock_pins [get_full_name $cell] $pin
+        }
+        set near {}
+        set ports [get_ports $budget_ports]
+        set paths [concat \
+            [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+            [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint]]
+        foreach path $paths {
+            foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+                set owner [get_full_name [get_cells -quiet -of_objects $end]]
+                if {[dict exists $clock_pins $owner]} {
+                    dict set near $owner 1
+                }
+            }
+        }
+        if {![dict size $near]} continue
+        foreach corner {slow fast} {
+            set total 0.0
+            set count 0
+            set times {}
+            dict for {owner pin} $clock_pins {
+                set time [clock_arrival $pin $corner]
+                if {$time eq ""} continue
+                dict set times $owner $time
+                set total [expr {$total + $time}]
+                incr count
+            }
+            set mean [expr {$total / max($count, 1)}]
+            set gaps {}
+            foreach owner [dict keys $near] {
+                if {![dict exists $times $owner]} continue
+                lappend gaps [list [expr {[dict get $times $owner] - $mean}] $owner]
+            }
+            set gaps [lsort -real -index 0 $gaps]
+            set low [lindex $gaps 0 0]
+            set high [lindex $gaps end 0]
+            set spread [expr {max(abs($low), abs($high))}]
+            set worst [expr {max($worst, $spread)}]
+            puts $report "[get_name $clock] $corner mean_ps [format %.1f $mean] registers [llength $gaps] early_ps [format %.1f $low] late_ps [format %.1f $high]"
+            foreach gap [concat [lrange $gaps 0 2] [lrange $gaps end-2 end]] {
+                puts $report "    [format %7.1f [lindex $gap 0]] [lindex $gap 1]"
+            }
+        }
+    }
+    puts $report "port_register_gap_ps [format %.1f $worst] window_ps $port_register_window"
+    close $report
+    return $worst
+}
+
+# timing views
+# every stage times both corners, with the SRAMs' typical views in each
+define_corners slow fast
 foreach library [read_list $kit/lib_ss.list] {
-    read_liberty $library
+    read_liberty -corner slow $library
+}
+foreach library [read_list $kit/lib_ff.list] {
+    read_liberty -corner fast $library
 }
 
 # cells barred from repair

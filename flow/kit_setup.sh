@@ -42,6 +42,21 @@ cell_libs() {
     done
 }
 
+# macro abstracts for routing
+# the fakeregfile's M4 obstruction leaves a strip free between its signal pins and its supply pins, which
+# start 24 nm from the pins, and the router drops vias there that break M4 spacing to the supplies. A
+# run-time copy extends the obstruction over the strip to the macro edge, as the fakeram's does; no shape
+# of the kit's abstract is moved or removed.
+routing_lef() {
+    local name=$1 lef=$2
+    awk '
+        /^  OBS/ { obs = 1 }
+        obs && $1 == "LAYER" { m4 = ($2 == "M4") }
+        obs && m4 && $1 == "RECT" && $2 + 0 > 0 { $2 = "0"; $0 = "    " $0 }
+        { print }' "$lef" > "$out/$name.lef"
+    echo "$out/$name.lef"
+}
+
 # design macros
 : > "$out/macros.tsv.new"
 for name in "${used_macros[@]}"; do
@@ -64,6 +79,7 @@ for name in "${used_macros[@]}"; do
     fi
     typical=no
     [ "$ss" = "$tt" ] && typical=yes
+    lef=$(routing_lef "$name" "$lef")
     printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$name" "$lef" "$ss" "$tt" "$ff" "$typical" >> "$out/macros.tsv.new"
 done
 mv "$out/macros.tsv.new" "$out/macros.tsv"

@@ -49,9 +49,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_stage global_place
 
-# repair and detailed placement
+# scan chains
+# chains are stitched by location, so they wait for the first global placement
+set scan_stitch [file join [file dirname [info script]] scan_stitch.tcl]
+if {[file exists $scan_stitch]} {
+    source $scan_stitch
+}
+
+# port buffers and electrical repair
+buffer_ports
 estimate_parasitics -placement
 repair_design
+detailed_placement
+optimize_mirroring
+write_stage resized
+estimate_parasitics -placement
+write_figures resized
+
+# setup repair
+# hold waits for the clock tree, since ideal clocks show no real hold
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -59,10 +76,13 @@ write_stage placed
 
 # reports
 estimate_parasitics -placement
+write_figures placed
 report_design_area > $results/placed_area.rpt
 report_wns > $results/placed_timing.rpt
 report_tns >> $results/placed_timing.rpt
 report_worst_slack -max >> $results/placed_timing.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/placed_timing.rpt
-report_checks -path_delay min -digits 1 >> $results/placed_timing.rpt
+report_worst_slack -min >> $results/placed_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/placed_timing.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $results/placed_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results/placed_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/placed_drv.rpt
