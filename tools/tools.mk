@@ -11,3 +11,11 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
 # layout stage: $(1) script, $(2) log
 pnr_run = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 20 $(2); exit 1; }
+
+# clock tree options of the tree builder's own
+# without a skew bound it spends skew on timing, and the port registers must stay within 30 ps of the mean
+export CTS_ARGS = -max_skew 25
+
+# testbench run: {files} is an argument file, {top} the testbench module
+# the cells' specify blocks are left out, since the netlists run without delays from an all-X start
+SIM_RUN = $(SIM) -nospecify --threads $(THREADS) -f {files} --top {top}
