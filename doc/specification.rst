@@ -522,7 +522,12 @@ south centre                 APB slave, synchronizers, clock and reset entry
 
 Macros keep the orientations N, FN, S and FS, stand on the placement grid and
 leave channels of at least 10 um at their pin edges. The two macros of a bank
-abut vertically and take a 2 um halo as a pair. Rows, taps and the M1 to M4
+stand one M4 pitch (0.144 um) apart vertically and take a 2 um halo as a pair.
+Abutted, the upper macro's lowest pin would lie 48 nm above the lower macro's
+obstruction, inside the 72 nm wide-metal spacing, and could not be routed;
+one pitch keeps the pins on their tracks. A column of two pairs is then
+90.86 um high, and both buffers with the 10 um band between them need
+195.7 um of the 196.0 um core height, so the columns stay four high. Rows, taps and the M1 to M4
 rails stop at the keep-out. The power grid uses M1 and M2 rails, M5 straps
 across the macros' M4 supply pins, sparse M5 and M6 straps over the logic and
 an M8 and M9 mesh, with the supply pins on M9. Signals and clocks stay on M1

@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 # repair of the last misses
 remove_fillers
 global_route -start_incremental
+# the last few picoseconds take threshold-voltage swaps, which the earlier stages leave out to hold
+# the SLVT share down
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_vt_swap
+    repair_timing -setup
 }
 if {[sta::worst_slack_cmd min] < 0} {
     unset_dont_use $hold_cells
@@ -50,6 +52,13 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+}
+
+# nets that the repair rewired lose their wires too
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental

@@ -110,6 +110,7 @@ set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set macro_y_grid 2.16
 set macro_x_grid $site_width
 set halo_gap [snap_up $macro_halo $macro_y_grid]
+set pair_gap 0.144
 
 proc find_macros {master_name path_pattern} {
     global block
@@ -122,23 +123,30 @@ proc find_macros {master_name path_pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-proc place_macro_at {inst x y orient} {
+proc place_macro_at {inst x y orient {y_grid {}}} {
     global macro_x_grid macro_y_grid core_llx placed
+    if {$y_grid eq {}} {
+        set y_grid $macro_y_grid
+    }
     $inst setOrient $orient
-    $inst setLocation [um [snap_up $x $macro_x_grid $core_llx]] [um [snap_up $y $macro_y_grid]]
+    $inst setLocation [um [snap_up $x $macro_x_grid $core_llx]] [um [snap_up $y $y_grid]]
     $inst setPlacementStatus FIRM
     lappend placed $inst
 }
 
-# a column from y upwards: each bank pair abutted, pairs apart by one halo
+# a column from y upwards: the two macros of a bank pair one M4 pitch apart, pairs apart by one halo
+# the upper macro's lowest pin lies 48 nm above its edge, against 72 nm of wide-metal spacing to the
+# lower macro's obstruction, so abutted pairs leave that pin unreachable. One pitch keeps the pins on
+# their tracks.
 proc place_column {groups x y orient} {
-    global halo_gap macro_y_grid dbu
+    global halo_gap macro_y_grid pair_gap dbu
     foreach group $groups {
+        set y [snap_up $y $macro_y_grid]
         foreach inst $group {
-            place_macro_at $inst $x $y $orient
-            set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+            place_macro_at $inst $x $y $orient $pair_gap
+            set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $pair_gap}]
         }
-        set y [snap_up [expr {$y + $halo_gap}] $macro_y_grid]
+        set y [snap_up [expr {$y - $pair_gap + $halo_gap}] $macro_y_grid]
     }
     return $y
 }
@@ -188,13 +196,14 @@ if {[llength $line_store] != 9} {
 # column height
 # four-high columns hold two bank pairs. Where the two buffers do not fit above each other with a band of
 # rows between them, the columns are three high: a pair and one half of a pair split across the channel.
-set four_high [expr {2 * $ram_height + $halo_gap + 2 * $ram_height}]
+set pair_height [expr {2 * $ram_height + $pair_gap}]
+set four_high [expr {[snap_up [expr {$pair_height + $halo_gap}] $macro_y_grid] + $pair_height}]
 if {2 * $four_high + 2 * $macro_halo + $buffer_gap <= $core_ury - $core_lly} {
     set columns_high 4
     set column_height $four_high
 } else {
     set columns_high 3
-    set column_height [expr {2 * $ram_height + $halo_gap + $ram_height}]
+    set column_height [expr {[snap_up [expr {$pair_height + $halo_gap}] $macro_y_grid] + $ram_height}]
 }
 puts "floorplan: tile buffer columns are $columns_high macros high ($column_height um)"
 

@@ -59,7 +59,12 @@ if {[file exists $scan_stitch]} {
 # port buffers and electrical repair
 buffer_ports
 estimate_parasitics -placement
+
+# the functional constraints hold scan_en at 0, which hides its fanout to every scan flop from repair,
+# so its case analysis is lifted while the nets are repaired
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 write_stage resized
