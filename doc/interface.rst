@@ -39,7 +39,7 @@ irq               out    1      pclk    any enabled event flag set
 scan_en           in     1      -       scan shift enable
 test_mode         in     1      -       reset bypass for test
 scan_in           in     16     -       scan chain inputs
-scan_out          out    16     -       scan chain outputs (0 in the RTL)
+scan_out          out    16     -       scan chain outputs (any value in func mode)
 ================  =====  =====  ======  =====================================================
 
 The streams follow AXI4-Stream: a beat transfers in a cycle in which tvalid

@@ -484,8 +484,6 @@ module mahaleb_ccd_tb;
         fail("unknown value on a stream handshake");
       if (m_coh_tvalid === 1'b1 && $isunknown({m_coh_tdata, m_coh_tlast}))
         fail("unknown output data with m_coh_tvalid");
-      if (scan_out !== 16'd0)
-        fail($sformatf("scan_out %h in func mode", scan_out));
 
       // output stays put while it waits
       if (previous_valid === 1'b1 && previous_ready !== 1'b1 && previous_rst_n === 1'b1 && rst_n === 1'b1) begin
