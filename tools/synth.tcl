@@ -32,7 +32,7 @@ set_layout_estimate -figures {leak_price 0.1}
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cells.rpt
