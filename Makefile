@@ -142,9 +142,6 @@ check_floorplan: $(FLOW_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage floorplan $(FLOW_DIR)/floorplan.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage placed $(FLOW_DIR)/placed.def
 
-sim:
-	@echo "sim: no simulation target yet" >&2
-	@exit 1
 
 clean:
 	rm -rf $(KIT) $(SYNTH_DIR) $(FLOW_DIR)
@@ -172,3 +169,39 @@ xprop_test: $(SYNTH_DIR)/synth.v
 		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
 	python3 scripts/xprop_reset_test --netlist $(SYNTH_DIR)/synth.v --out $(DFT_DIR)/xprop_synth \
 		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
+
+# checks of every landing
+SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
+CI_JOBS ?= 8
+CI_DIR = $(BUILD)/ci
+CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test equiv
+
+.PHONY: ci $(CI_STEPS) signoff
+
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
+
+ci_flow: final check_floorplan
+	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
+
+ci_early: $(FLOW_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(CI_JOBS)
+
+ci_layout: final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j $(CI_JOBS) --out $(CI_DIR)/layout
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off and the project's own checks, outside CI
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
+	$(MAKE) --no-print-directory check_floorplan scan_test xprop_test equiv
+	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
+
+include tools/equiv.mk
