@@ -46,7 +46,14 @@ reason = "APB reset pin, asserted asynchronously and released through its synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "presetn", "u_rst_apb.stage4_q", "u_rst_core.stage4_q"]
-reason = "each domain sees the other's reset state through a two-flop synchronizer to return its handshakes to idle"
+to = ["u_apb.u_sync_core_reset.stage1_q", "u_apb.u_sync_apb_reset.stage1_q"]
+reason = "each domain sees the other's reset state, the pin or its own synchronized reset, through a two-flop synchronizer to return its handshakes to idle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "the test-mode reset bypass; test_mode is held at 0 in the functional mode, where each pin reaches only its reset synchronizer and the other domain's reset-state synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
