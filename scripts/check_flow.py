@@ -8,6 +8,7 @@ BARS = {
     "hold_worst_ps": ("flow-hold", lambda value: value >= 0.0, "negative hold slack"),
     "router_violations": ("flow-drc", lambda value: value == 0, "router DRC violations"),
     "unrouted_nets": ("flow-unrouted", lambda value: value == 0, "unrouted nets"),
+    "slvt_pct": ("flow-slvt", lambda value: value <= 28.0, "SLVT share of cells over 28%"),
 }
 
 
@@ -34,7 +35,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations"])
+    parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations", "slvt_pct"])
     parser.add_argument("figures")
     arguments = parser.parse_args()
 
