@@ -79,3 +79,17 @@ S5    serious   The asynchronous assertion of the reset      Two ordinary flops 
                 flops inside their setup window, so          uses it, and the minimum reset length
                 tready and tvalid can go metastable.         includes them.
 ====  ========  ===========================================  =============================================  ================================
+
+Status
+------
+
+Every bench run named above passes on the RTL (sign-off bench check, 12 runs)
+and, apart from the scan_out check since removed, on the netlists. In S1 the
+reference chip has no texture along the pixel axis, so three shifts tie at
+the top score; the first of them lies on the search edge and the knot falls
+back to the prior, (0, 0), where raw sums gave a valid +1.17 pixels. The
+`stalls` runs first missed R1, since their pauses fell before the chip lines
+were complete; a pause after beat 447 of the new pass on tiles of both
+parities now covers it, with the pass seen to start only after the tile's
+end. R10 holds with the bank pairs one M4 pitch apart (the specification's
+floorplan section gives the reason), still four macros high.

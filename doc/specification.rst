@@ -14,6 +14,9 @@ The sizing parameter ``LANES`` is the number of coherence pixels produced per
 cycle. The design is built at ``LANES = 2``, which is the only value it
 supports (see Sizing).
 
+The RTL is frozen. A later change needs a reason from a report, a review or
+a failing test.
+
 Ports, registers and the order of colliding requests are specified in the
 interface specification. This document gives the function, the number
 formats, the schedule, the memories, the clocks and resets, and the floorplan.

@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at SS in the functional
+mode (setup) and the worst of both corners and both modes (hold), in ps.
+Overflow counts global-route edges over the derated capacity; DRC counts the
+router's markers. Cells include repair buffers and exclude taps and fill.
+
+=====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
+run    stage reached             commit       WNS       TNS       hold    overflow  DRC    cells   area (um2)
+=====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
+r01    synthesis                 1f47ecb      -51 est.  -         -       -         -      79,849  26,445 *
+r02    placement, no repair      1f47ecb      -76.1     -21,015   -6.1    -         -      85,067  13,049
+r03    placement, repaired       a1cf5ec      +15.1     0         -6.6    -         -      88,029  13,425
+r04    clock tree, repaired      a1cf5ec      +2.5      0         +4.7    -         -      92,598  14,014
+r05    global route, repaired    a1cf5ec      +5.3      0         +5.9    9         -      94,358  14,152
+r06    detailed route and ECO    a1cf5ec      +5.2      0         +6.1    -         18     94,358  14,152
+r07    whole sign-off of r06     5214dc2      +13.3     0         +4.1    -         18     95,128  14,186
+r08    route, pairs one pitch    03626b2      +1.1      0         +5.6    -         0      92,438  13,912
+r09    whole sign-off of r08     03626b2      +2.4      0         +5.7    -         0      93,207  13,946
+=====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
+
+\* synthesis reports its own area figure, which counts cells differently
+from the layout's cell area.
+
+Sign-off rows (r07, r09) give the command's own slack over all corners and
+modes, its placed cell count and cell area. runs/signoff.csv holds the main
+figures of r09, written by the sign-off command with ``--record``.
+
+Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
+r09_second_signoff.rst.
