@@ -137,6 +137,11 @@ doc/layout.png: $(SYNTH_DIR)/final.def flow/picture.tcl
 		openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# floorplan rules on the routed layout, and the withdrawn shape in the final views
+check_routed: $(SYNTH_DIR)/final.def
+	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage placed $(SYNTH_DIR)/final.def
+	bash flow/kit_setup.sh $(KIT) $(MACROS) > /dev/null
+
 # floorplan rules on the layout
 check_floorplan: $(FLOW_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage floorplan $(FLOW_DIR)/floorplan.def
@@ -181,7 +186,7 @@ CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test equiv
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
-ci_flow: final check_floorplan
+ci_flow: final check_floorplan check_routed
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 ci_early: $(FLOW_DIR)/placed.odb
@@ -201,7 +206,7 @@ ci:
 # the whole sign-off and the project's own checks, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan scan_test xprop_test equiv
+	$(MAKE) --no-print-directory check_floorplan check_routed scan_test xprop_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 include tools/equiv.mk

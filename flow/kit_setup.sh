@@ -110,7 +110,8 @@ self=$(basename "$0")
 hits=$(grep -rIl --exclude="$self" "$withdrawn" \
     "$root/rtl" "$root/flow" "$root/tools" "$root/constraints" "$root/scripts" "$root/Makefile" \
     "$out"/*.list "$out/macros.tsv" \
-    $(ls "$root"/build/*/synth.v "$root"/build/*/*.def 2>/dev/null) 2>/dev/null || true)
+    $(ls "$root"/build/*/synth.v "$root"/build/*/final.v "$root"/build/*/*.def 2>/dev/null) 2>/dev/null || true)
+hits="$hits$(grep -al "$withdrawn" $(ls "$root"/build/*/*.gds 2>/dev/null) /dev/null 2>/dev/null || true)"
 if [ -n "$hits" ]; then
     echo "kit: the withdrawn $withdrawn is still referenced in:" >&2
     echo "$hits" >&2
