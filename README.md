@@ -84,9 +84,10 @@ Open, each with its figure in `signoff/pending`:
 - Static IR drop is 7.5% on VDD and 9.4% on VSS against 3%. The power grid's
   M8/M9 mesh and M5/M6 straps are too sparse for the 351 mW that the workload
   gives, most of it from the macro views, which is itself an estimate.
-- The `reset_both` run fails on the routed netlist from every start (irq high
-  with every event disabled, then beats with no tile pending), while the RTL
-  and the synthesized netlist pass. The cause is not yet found.
+- The `reset_both` run fails on the routed netlist from every start, right
+  after its shift-mode episode (irq high with every event disabled, then beats
+  with no tile pending), while the RTL and the synthesized netlist, which have
+  no scan chains, pass. The cause is not yet found.
 - The locked limits plan 152,000 cells, twice the requirements' 76,000; the
   design is held to the requirements' figure in the run records.
 - The crossings check passes with the reset pins' test-mode bypass listed as
