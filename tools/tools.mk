@@ -19,3 +19,10 @@ export CTS_ARGS = -max_skew 25
 # testbench run: {files} is an argument file, {top} the testbench module
 # the cells' specify blocks are left out, since the netlists run without delays from an all-X start
 SIM_RUN = $(SIM) -nospecify --threads $(THREADS) -f {files} --top {top}
+
+# the installed tools that the build calls; a missing one fails the build
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools_present
+tools_present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
