@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 export TOP = mahaleb_ccd
 export THREADS
