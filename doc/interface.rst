@@ -173,6 +173,13 @@ Minimum lengths: ``rst_n`` 25 ns, ``presetn`` 35 ns (derived in the
 specification). Both may be asserted in any cycle of any clock, alone or
 together.
 
+While ``scan_en`` or ``test_mode`` is high, the registered outputs, ``irq``
+and the APB outputs included, carry scan data, and no transfer takes place on
+any port. The registers keep that data when test ends, so the block must then
+receive ``rst_n`` and ``presetn`` in the func mode (``scan_en`` and
+``test_mode`` low), each for at least its minimum length. The ports have no
+defined behaviour until both resets have been released.
+
 Integration
 -----------
 

@@ -157,6 +157,10 @@ module mahaleb_ccd_tb;
   realtime last_rst_fall = -1000.0;
   realtime last_rst_rise = -1000.0;
 
+  bit test_episode = 0;
+  int episode_core_edges = 0;
+  int episode_apb_edges = 0;
+
   assign s_new_tdata = stream_data[0];
   assign s_new_tvalid = stream_valid[0];
   assign s_new_tlast = stream_last[0];
@@ -468,7 +472,7 @@ module mahaleb_ccd_tb;
     // core reset seen at the ports
     if (rst_n === 1'b0) begin
       core_reset_edges++;
-      if (core_reset_edges >= 5 && test_mode === 1'b0) begin
+      if (core_reset_edges >= 5 && test_mode === 1'b0 && !test_episode) begin
         if (s_new_tready !== 1'b0 || s_ref_tready !== 1'b0)
           fail("stream ready not low while rst_n is asserted");
         if (m_coh_tvalid !== 1'b0)
@@ -479,7 +483,7 @@ module mahaleb_ccd_tb;
       core_reset_edges = 0;
     end
 
-    if (core_reset_seen && test_mode === 1'b0) begin
+    if (core_reset_seen && test_mode === 1'b0 && !test_episode) begin
       if ($isunknown({s_new_tready, s_ref_tready, m_coh_tvalid}))
         fail("unknown value on a stream handshake");
       if (m_coh_tvalid === 1'b1 && $isunknown({m_coh_tdata, m_coh_tlast}))
@@ -518,19 +522,19 @@ module mahaleb_ccd_tb;
   always @(posedge pclk) pclk_edge_time = $realtime;
 
   always @(s_new_tready or s_ref_tready or m_coh_tvalid or m_coh_tlast or m_coh_tdata)
-    if (core_reset_seen && test_mode === 1'b0 && $realtime != clk_edge_time)
+    if (core_reset_seen && test_mode === 1'b0 && !test_episode && $realtime != clk_edge_time)
       fail("a stream handshake output changed between clk edges");
 
   always @(apb_pready or apb_pslverr or apb_prdata or irq)
-    if (apb_reset_seen && test_mode === 1'b0 && $realtime != pclk_edge_time)
+    if (apb_reset_seen && test_mode === 1'b0 && !test_episode && $realtime != pclk_edge_time)
       fail("an apb output or irq changed between pclk edges");
 
   // apb side seen at the ports
   always @(posedge pclk) begin
     if (presetn === 1'b0) begin
       apb_reset_edges++;
-      if (apb_reset_edges >= 5) begin
-        apb_reset_seen = 1;
+      if (apb_reset_edges >= 5) apb_reset_seen = 1;
+      if (apb_reset_edges >= 5 && !test_episode) begin
         if (apb_pready !== 1'b0) fail("apb_pready not low while presetn is asserted");
         if (irq !== 1'b0) fail("irq not low while presetn is asserted");
       end
@@ -538,14 +542,32 @@ module mahaleb_ccd_tb;
       apb_reset_edges = 0;
     end
     if (apb_reset_seen) begin
-      if ($isunknown({irq, apb_pready}))
+      if ($isunknown({irq, apb_pready}) && !test_episode)
         fail("unknown value on irq or apb_pready");
       if (staged_enable == 0) enable_quiet++;
       else enable_quiet = 0;
-      if (enable_quiet > 4 && irq !== 1'b0)
+      if (enable_quiet > 4 && irq !== 1'b0 && !test_episode)
         fail("irq high with every event disabled");
     end
   end
+
+  // test episode
+  // shift leaves scan data in every register, so the port checks rest from the
+  // rise of scan_en or test_mode until both resets have acted in func mode
+  always @(posedge scan_en or posedge test_mode) begin
+    test_episode = 1;
+    episode_core_edges = 0;
+    episode_apb_edges = 0;
+  end
+
+  always @(posedge clk)
+    if (test_episode && {scan_en, test_mode, rst_n} === 3'b000) episode_core_edges++;
+
+  always @(posedge pclk)
+    if (test_episode && {scan_en, test_mode, presetn} === 3'b000) episode_apb_edges++;
+
+  always @(posedge rst_n or posedge presetn)
+    if (episode_core_edges >= 5 && episode_apb_edges >= 5 && {rst_n, presetn} === 2'b11) test_episode = 0;
 
   // the apb master is a class so that its tasks stay out of line in the simulator
   class apb_master;
