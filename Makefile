@@ -4,6 +4,7 @@ include tools/tools.mk
 export TOP = mahaleb_ccd
 export THREADS
 export SYNTH_EFFORT
+export PYTHONDONTWRITEBYTECODE = 1
 
 BUILD = build
 KIT = $(BUILD)/kit
@@ -12,7 +13,7 @@ FLOW_DIR = $(BUILD)/flow
 
 MACROS = fakeram7_128x64 fakeregfile_128x64
 RTL_FILES = rtl/ccd_pkg.sv $(filter-out rtl/ccd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SOURCES_SCANNED = $(RTL_FILES) $(wildcard flow/* tools/* constraints/* scripts/*) Makefile
+SOURCES_SCANNED = $(RTL_FILES) $(filter-out %/__pycache__,$(wildcard flow/* tools/* constraints/* scripts/*)) Makefile
 FUNC_SDC = constraints/func.sdc
 SHIFT_MODE_SDC = constraints/shift.sdc
 
@@ -187,7 +188,7 @@ CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test equiv
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
-ci_flow: final check_floorplan check_routed
+ci_flow: final check_floorplan check_routed clock_report
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 ci_early: $(FLOW_DIR)/placed.odb
@@ -207,7 +208,8 @@ ci:
 # the whole sign-off and the project's own checks, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed scan_test xprop_test equiv
+	$(MAKE) --no-print-directory check_floorplan check_routed clock_report scan_test xprop_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 include tools/equiv.mk
+include flow/clocks.mk

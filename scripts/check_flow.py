@@ -9,7 +9,15 @@ BARS = {
     "router_violations": ("flow-drc", lambda value: value == 0, "router DRC violations"),
     "unrouted_nets": ("flow-unrouted", lambda value: value == 0, "unrouted nets"),
     "slvt_pct": ("flow-slvt", lambda value: value <= 28.0, "SLVT share of cells over 28%"),
+    "sram_shared_leaves": ("clock-leaves", lambda value: value == 0, "SRAM clock pins without a leaf buffer of their own"),
 }
+
+# clock figures are named CLOCK_CORNER_KEY
+CLOCK_BARS = {
+    "port_register_gap_ps": ("clock-ports", lambda value: value <= 30.0, "port register over 30 ps from the mean clock arrival"),
+    "sram_offset_ps": ("clock-sram", lambda value: value <= 30.0, "SRAM clock pin over 30 ps from the mean register arrival"),
+}
+CLOCK_REPORTED = ["insertion_min_ps", "insertion_mean_ps", "insertion_max_ps", "skew_ps"]
 
 
 def read_figures(path):
@@ -32,10 +40,73 @@ def pending_keys(path):
     return {row[0] for row in rows if row and not row[0].startswith("#")}
 
 
+class Judge:
+    def __init__(self, path, figures, pending, listed):
+        self.path = path
+        self.figures = figures
+        self.pending = pending
+        self.listed = listed
+        self.failed = 0
+
+    def missing(self, key):
+        if key in self.figures:
+            return False
+        print(f"MISS {key}: not in {self.path}")
+        self.failed += 1
+        return True
+
+    def bar(self, key, bar):
+        if self.missing(key):
+            return
+        row, passes, what = bar
+        value = self.figures[key]
+        if passes(value):
+            print(f"ok   {key} {value:g}")
+        elif row in self.listed:
+            print(f"open {key} {value:g}: {what}, listed as {row}")
+        else:
+            print(f"MISS {key} {value:g}: {what}, not listed in {self.pending}")
+            self.failed += 1
+
+    def report(self, key):
+        if self.missing(key):
+            return None
+        print(f"info {key} {self.figures[key]:g}")
+        return self.figures[key]
+
+    def fail(self, message):
+        print(f"MISS {message}")
+        self.failed += 1
+
+
+def check_clocks(judge, clocks, corners):
+    for corner in corners:
+        srams = 0
+        for clock in clocks:
+            prefix = f"{clock}_{corner}"
+            if judge.report(f"{prefix}_register_pins") == 0:
+                judge.fail(f"{prefix}_register_pins 0: no register clock pins")
+            for key in CLOCK_REPORTED:
+                judge.report(f"{prefix}_{key}")
+            judge.bar(f"{prefix}_port_register_gap_ps", CLOCK_BARS["port_register_gap_ps"])
+            sram_pins = judge.report(f"{prefix}_sram_pins")
+            srams += sram_pins or 0
+            if sram_pins:
+                judge.report(f"{prefix}_sram_mean_ps")
+                judge.bar(f"{prefix}_sram_offset_ps", CLOCK_BARS["sram_offset_ps"])
+        # the layout holds SRAMs, so a corner without SRAM clock pins was not measured
+        if srams == 0:
+            judge.fail(f"no SRAM clock pins in corner {corner}")
+    judge.bar("sram_shared_leaves", BARS["sram_shared_leaves"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--kind", choices=["stage", "clocks"], default="stage")
     parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations", "slvt_pct"])
+    parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("figures")
     arguments = parser.parse_args()
 
@@ -44,23 +115,14 @@ def main():
         sys.exit(f"MISS no figures at {path}")
     figures = read_figures(path)
     listed = pending_keys(pathlib.Path(arguments.pending))
+    judge = Judge(path, figures, arguments.pending, listed)
 
-    failed = 0
-    for key in arguments.require:
-        if key not in figures:
-            print(f"MISS {key}: not in {path}")
-            failed += 1
-            continue
-        row, passes, what = BARS[key]
-        value = figures[key]
-        if passes(value):
-            print(f"ok   {key} {value:g}")
-        elif row in listed:
-            print(f"open {key} {value:g}: {what}, listed as {row}")
-        else:
-            print(f"MISS {key} {value:g}: {what}, not listed in {arguments.pending}")
-            failed += 1
-    sys.exit(1 if failed else 0)
+    if arguments.kind == "clocks":
+        check_clocks(judge, arguments.clocks, arguments.corners)
+    else:
+        for key in arguments.require:
+            judge.bar(key, BARS[key])
+    sys.exit(1 if judge.failed else 0)
 
 
 if __name__ == "__main__":
