@@ -188,7 +188,7 @@ CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test equiv
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
-ci_flow: final check_floorplan check_routed clock_report
+ci_flow: final check_floorplan check_routed clock_report handoff
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 ci_early: $(FLOW_DIR)/placed.odb
@@ -205,11 +205,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off and the project's own checks, outside CI
+# the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check_floorplan check_routed clock_report scan_test xprop_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
+	$(MAKE) --no-print-directory handoff
 
 include tools/equiv.mk
 include flow/clocks.mk
+include flow/handoff.mk
