@@ -368,19 +368,18 @@ through.
 Cycle 0 is the cycle in which the window's last read address is at the macro
 pins. The worst case, for the earlier group of a beat:
 
-========================================================  ======  ==============
-stage                                                      cycles  done at end of
-========================================================  ======  ==============
-macro read, bank select and pixel alignment                1       1
-horizontal interpolation                                   2       3
-vertical interpolation and clamp                           2       5
-products                                                   3       8
-column-sum update (line store read issued two cycles       2       10
-ahead)
-horizontal box sum with edge replication                   2       12
-normalization                                              7       19
-partner group normalized, output register loaded           1       20
-========================================================  ======  ==============
+===================================================  ======  ==============
+stage                                                cycles  done at end of
+===================================================  ======  ==============
+macro read, bank select and pixel alignment          1       1
+horizontal interpolation                             2       3
+vertical interpolation and clamp                     2       5
+products                                             3       8
+column-sum update, line store read two cycles ahead  2       10
+horizontal box sum with edge replication             2       12
+normalization                                        7       19
+partner group normalized, output register loaded     1       20
+===================================================  ======  ==============
 
 ``m_coh_tvalid`` is high with that beat in cycle 21, inside the 22-cycle
 bound. The read latency, from the edge at which the macro samples the address

@@ -16,7 +16,7 @@ gatesim     ``ERROR 3.190 ns: scan_out 5be9 in func mode``                      
                                                                                 drive it in the netlist. The check is
                                                                                 removed and the interface leaves
                                                                                 scan_out free in func mode
-power, ir   the workload fails on the final netlist, as above                  as above
+power, ir   the workload fails on the final netlist, as above                   as above
 routing     ``rules/Metal_Spacing/M4: 18``, at each abutted bank pair           the upper macro's lowest pin sits 48 nm
                                                                                 above the lower macro's obstruction;
                                                                                 the pair now stands one M4 pitch apart
