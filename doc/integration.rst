@@ -38,7 +38,8 @@ Supplies
 The block has one supply domain, with the pins ``VDD`` (power) and ``VSS``
 (ground). Each is a set of vertical straps on M9, 1.6 wide, that run from
 y = 1.071 to y = 197.109 and alternate with those of the other net across
-the whole width. The abstract gives the position of every strap.
+the whole width, one strap of each net every 10.8 um. The abstract gives
+the position of every strap.
 
 The block has no supply pins on lower layers. Because M9 is the top routing
 layer of the kit, the SoC grid must land on these straps on M9 or through V9
@@ -151,10 +152,10 @@ Note the following limits of the views:
   cells are empty in the GDS, and their only Liberty is a typical view, which
   serves all three corners with twice the derate of the cells. Timing through
   the macros, inside the models too, rests on that Liberty.
-* Power and IR-drop figures of the block count an estimated 1.5 mW for each
-  SRAM macro, since the abstracts carry no power model. They are estimates,
-  and the static IR drop is still an open item of the sign-off (Mahaleb-CCD,
-  section Targets and results).
+* Power and IR-drop figures rest on the SRAM abstracts and are estimates.
+  The power analysis adds 1.5 mW for each macro to the power of its Liberty
+  view. Fed over its M9 pins, the block's own static drop is about 1.1% on
+  each rail, which the SoC's drop adds to.
 * The kit's extraction rules hold one process model, so the three SPEF files
   carry the same parasitics, equal to rounding.
 * The timing models cover the functional mode only. They leave out

@@ -530,11 +530,45 @@ obstruction, inside the 72 nm wide-metal spacing, and could not be routed;
 one pitch keeps the pins on their tracks. A column of two pairs is then
 90.86 um high, and both buffers with the 10 um band between them need
 195.7 um of the 196.0 um core height, so the columns stay four high. Rows, taps and the M1 to M4
-rails stop at the keep-out. The power grid uses M1 and M2 rails, M5 straps
-across the macros' M4 supply pins, sparse M5 and M6 straps over the logic and
-an M8 and M9 mesh, with the supply pins on M9. Signals and clocks stay on M1
-to M7. The IR-drop analysis counts 1.5 mW for each SRAM macro, an estimate,
-since the macros have no power model.
+rails stop at the keep-out. Signals and clocks stay on M1 to M7.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails under the rows, straps on every layer from M5
+to M9, and supply pins on M9. Over each macro, M5 straps at a 2.16 um pitch
+cross its M4 supply pins.
+
+=====  ==========  ==========  ============================
+layer  width (um)  pitch (um)  use
+=====  ==========  ==========  ============================
+M1     0.018       0.54        rails, stop at the keep-out
+M2     0.018       0.54        rails, stop at the keep-out
+M5     0.12        5.4         straps, 2.16 over the macros
+M6     0.544       5.4         straps
+M7     0.544       10.8        straps
+M8     1.6         10.8        mesh
+M9     1.6         10.8        mesh and supply pins
+=====  ==========  ==========  ============================
+
+The pitches follow from the current. At the workload's 352 mW the block
+draws 0.5 A at 0.7 V on 0.051 mm2, about 10 uA/um2, and the macros draw
+three to five times the density of the logic. A strap layer's share of the
+drop grows with the square of the distance that current runs along it to
+the layer above, so the first grid, with every pitch from M5 up twice as
+wide, dropped 7.5% on VDD and 9.4% on VSS against the 3% limit. Halving the
+pitches brings the drop to about 1.1%, which leaves most of the limit to the
+SoC's own grid, since the drops add. The 5.4 um M5 pitch also reaches the
+short row pieces between the macro columns, which a 10.8 um pitch missed.
+The straps take about 6% of the M5 tracks, 22% of M6 and 11% of M7, layers
+of which the signals use about 10%, 15% and 7%.
+
+The IR-drop analysis is an estimate, because the macros have no power
+model. The specification takes 1.5 mW for each macro. The sign-off's power
+analysis adds that figure to the power in the macros' Liberty views (about
+4.7 mW for a single-port and 7.6 mW for a two-port macro at the workload's
+activity), so it counts about 6.2 mW a macro, and the grid is sized to that
+larger figure.
 
 The clock enters at the south centre. Each SRAM clock pin gets a leaf buffer
 of its own, and the registers at the ports lie within 30 ps of the mean clock

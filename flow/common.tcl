@@ -36,7 +36,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # repair
 # the HB delay cells fall under the fractional drive bar, but hold repair at the SRAM inputs needs about
