@@ -18,14 +18,16 @@ r06    detailed route and ECO    a1cf5ec      +5.2      0         +6.1    -     
 r07    whole sign-off of r06     5214dc2      +13.3     0         +4.1    -         18     95,128  14,186
 r08    route, pairs one pitch    03626b2      +1.1      0         +5.6    -         0      92,438  13,912
 r09    whole sign-off of r08     03626b2      +2.4      0         +5.7    -         0      93,207  13,946
+r10    route, half-pitch grid    c13b800      +2.8      0         +6.3    31        0      94,340  14,153
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
-from the layout's cell area.
+from the layout's cell area. In r10 the overflow counts edges one track over
+the derated capacity, all with free tracks.
 
 Sign-off rows (r07, r09) give the command's own slack over all corners and
 modes, its placed cell count and cell area. runs/signoff.csv holds the main
 figures of r09, written by the sign-off command with ``--record``.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
-r09_second_signoff.rst.
+r09_second_signoff.rst, r10_power_grid.rst.
