@@ -137,6 +137,22 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# electrical repair
+# scan_en stands at a constant in both modes, which hides its buffer tree from repair and from the
+# limit reports, while sign-off still holds those nets to the slew limit, so its case analysis is
+# lifted around them
+proc repair_design_with_scan {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc report_limits {path} {
+    unset_case_analysis [get_ports scan_en]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc write_port_registers {name} {
     global results budget_ports port_register_window
     set macros {}

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 # repair of the last misses
 remove_fillers
 global_route -start_incremental
+repair_design_with_scan -slew_margin $slew_margin
 # the last few picoseconds take threshold-voltage swaps, which the earlier stages leave out to hold
 # the SLVT share down
 if {[sta::worst_slack_cmd max] < 0} {
@@ -94,4 +95,5 @@ report_worst_slack -min >> $results/eco_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/eco_timing.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $results/eco_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results/eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_drv.rpt
+report_limits $results/eco_drv.rpt
+add_figure eco limit_violations [count_lines $results/eco_drv.rpt VIOLATED]

@@ -60,11 +60,7 @@ if {[file exists $scan_stitch]} {
 buffer_ports
 estimate_parasitics -placement
 
-# the functional constraints hold scan_en at 0, which hides its fanout to every scan flop from repair,
-# so its case analysis is lifted while the nets are repaired
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan
 detailed_placement
 optimize_mirroring
 write_stage resized
@@ -90,4 +86,4 @@ report_worst_slack -min >> $results/placed_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/placed_timing.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $results/placed_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results/placed_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/placed_drv.rpt
+report_limits $results/placed_drv.rpt

@@ -15,12 +15,12 @@ add_figure global_route overflow_edges [count_lines $results/congestion.rpt {vio
 
 # repair on global routes
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_with_scan -slew_margin $slew_margin
 repair_timing -setup -skip_vt_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 # the delay cells of hold repair drive their loads slowly, so their nets are repaired once more
-repair_design -slew_margin $slew_margin
+repair_design_with_scan -slew_margin $slew_margin
 detailed_placement
 optimize_mirroring
 global_route -end_incremental
@@ -64,4 +64,4 @@ report_worst_slack -min >> $results/routed_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/routed_timing.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $results/routed_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results/routed_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/routed_drv.rpt
+report_limits $results/routed_drv.rpt

@@ -9,6 +9,7 @@ BARS = {
     "router_violations": ("flow-drc", lambda value: value == 0, "router DRC violations"),
     "unrouted_nets": ("flow-unrouted", lambda value: value == 0, "unrouted nets"),
     "slvt_pct": ("flow-slvt", lambda value: value <= 28.0, "SLVT share of cells over 28%"),
+    "limit_violations": ("flow-limits", lambda value: value == 0, "pins over the slew, capacitance or fanout limit"),
     "sram_shared_leaves": ("clock-leaves", lambda value: value == 0, "SRAM clock pins without a leaf buffer of their own"),
 }
 
@@ -104,7 +105,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--kind", choices=["stage", "clocks"], default="stage")
-    parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations", "slvt_pct"])
+    parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations", "slvt_pct", "limit_violations"])
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("figures")
