@@ -116,4 +116,4 @@ report_worst_slack -min >> $results/cts_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/cts_timing.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/cts_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/cts_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/cts_drv.rpt
+report_limits $results/cts_drv.rpt
