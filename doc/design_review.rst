@@ -84,7 +84,8 @@ Status
 ------
 
 Every bench run named above passes on the RTL (sign-off bench check, 12 runs)
-and, apart from the scan_out check since removed, on the netlists. In S1 the
+and on the synthesized and routed netlists from three random starts and from
+all ones (gate-level check, run r13). In S1 the
 reference chip has no texture along the pixel axis, so three shifts tie at
 the top score; the first of them lies on the search edge and the knot falls
 back to the prior, (0, 0), where raw sums gave a valid +1.17 pixels. The
@@ -93,3 +94,9 @@ were complete; a pause after beat 447 of the new pass on tiles of both
 parities now covers it, with the pass seen to start only after the tile's
 end. R10 holds with the bank pairs one M4 pitch apart (the specification's
 floorplan section gives the reason), still four macros high.
+
+R11 is covered by the clock report on the routed layout. With BUFx4 leaves the
+SRAM clock pins arrived up to 47.6 ps after the mean register arrival at SS,
+since a BUFx4 drives the 25 fF pin in about 70 ps. With BUFx12f leaves the
+worst SRAM pin lies 14.8 ps and the worst port register 11.8 ps from the mean
+(run r10).

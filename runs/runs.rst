@@ -19,15 +19,18 @@ r07    whole sign-off of r06     5214dc2      +13.3     0         +4.1    -     
 r08    route, pairs one pitch    03626b2      +1.1      0         +5.6    -         0      92,438  13,912
 r09    whole sign-off of r08     03626b2      +2.4      0         +5.7    -         0      93,207  13,946
 r10    route, half-pitch grid    c13b800      +2.8      0         +6.3    31        0      94,340  14,153
+r11    whole sign-off of r10     c13b800      +1.1      0         +6.2    -         0      95,109  14,186
+r12    route, scan tree repair   d815ba4      +2.9      0         +6.4    42        0      93,176  14,006
+r13    whole sign-off of r12     b2c80c7      +1.3      0         +6.3    -         0      93,945  14,039
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
-from the layout's cell area. In r10 the overflow counts edges one track over
-the derated capacity, all with free tracks.
+from the layout's cell area. In r10 and r12 the overflow counts edges one
+track over the derated capacity, all with free tracks.
 
-Sign-off rows (r07, r09) give the command's own slack over all corners and
+Sign-off rows (r07, r09, r11, r13) give the command's own slack over all corners and
 modes, its placed cell count and cell area. runs/signoff.csv holds the main
-figures of r09, written by the sign-off command with ``--record``.
+figures of r13, written by the sign-off command with ``--record``.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
-r09_second_signoff.rst, r10_power_grid.rst.
+r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst.
