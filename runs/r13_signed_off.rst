@@ -57,3 +57,8 @@ cycles; mutants 5 and 19 of the sequencer survive, as before, and change no
 output; the DRC deck ran on 104 of 520 windows, as the command draws them.
 Power and drop rest on the macros' Liberty views plus 1.5 mW a macro and are
 estimates.
+
+A fresh clone of commit e7c4cf7, built from synthesis on at four threads,
+gave the same final DEF and netlist (equal SHA-256) as the eight-thread build
+that was signed off, and ``make ci`` passed there (7 passed, 0 failed, 20.5
+minutes).

@@ -17,7 +17,8 @@ single-port shape is used nowhere.
 Figures from the whole sign-off run r13 on the layout of commit b2c80c7
 (`runs/r13_signed_off.rst`), unless a row names another source. That run
 ended **SIGNOFF PASS** (28 checks passed, 6 not applicable), and the
-project's own checks passed on the same layout.
+project's own checks passed on the same layout. A fresh clone rebuilds that
+layout exactly (same final DEF and netlist).
 
 | target | limit | measured | status |
 |---|---|---|---|
