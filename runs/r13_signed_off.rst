@@ -62,3 +62,7 @@ A fresh clone of commit e7c4cf7, built from synthesis on at four threads,
 gave the same final DEF and netlist (equal SHA-256) as the eight-thread build
 that was signed off, and ``make ci`` passed there (7 passed, 0 failed, 20.5
 minutes).
+
+``make signoff`` in that clone then ended SIGNOFF PASS as well (the lock check
+not applicable there, since the clone has no locked copy beside it) and ran
+every project check and the hand-off views without a miss, in 25 minutes.
