@@ -65,4 +65,5 @@ minutes).
 
 ``make signoff`` in that clone then ended SIGNOFF PASS as well (the lock check
 not applicable there, since the clone has no locked copy beside it) and ran
-every project check and the hand-off views without a miss, in 25 minutes.
+every project check without a miss, in 25 minutes. The hand-off views, with
+their pin check, had passed in the CI run just before and were up to date.
