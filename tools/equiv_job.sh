@@ -64,13 +64,12 @@ perl -0777 -pe '
     }
 ' "$netlist" > "$work/in/net.v" || fail "could not take the scan outputs off $netlist"
 
-# an x that the rtl leaves open may take any value in the netlist
+# a value that the rtl leaves open would let the netlist take any value there, so the proof refuses it
 open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true)
-golden_x=free
 if [ -n "$open_values" ]; then
-    golden_x=dont_care
-    echo "equiv: the rtl leaves values open, so the job takes golden_x: dont_care"
-    echo "$open_values" | sed 's/^/  /'
+    echo "$open_values" | sed 's/^/  /' >&2
+    grep -E '^warning .*(pass the end|undriven|full_case|parallel_case)' "$work/in/ref.findings" | sed 's/^/  /' >&2 || true
+    fail "the rtl leaves values open, and the proof takes golden_x: free only"
 fi
 
 # job
@@ -93,7 +92,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quote_list "${libs[@]}")
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: $(quote_list $clocks)
 control_rule: off
