@@ -160,7 +160,7 @@ SIM_MACROS = $(foreach macro,$(MACROS),models/$(macro).sv)
 SCAN_NETLIST = $(SYNTH_DIR)/final.v
 SCAN_CHAINS = $(FLOW_DIR)/scan_chains.tsv
 
-.PHONY: scan_test xprop_test
+.PHONY: scan_test xprop_test assert_test
 
 $(DFT_DIR)/placed.v: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(DFT_DIR)
@@ -177,11 +177,16 @@ xprop_test: $(SYNTH_DIR)/synth.v
 	python3 scripts/xprop_reset_test --netlist $(SYNTH_DIR)/synth.v --out $(DFT_DIR)/xprop_synth \
 		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
 
+# the RTL checks from a random start, quiet through reset and each caught once after it
+assert_test:
+	python3 scripts/assert_start_test --rtl $(RTL_FILES) --out $(DFT_DIR)/assert_start \
+		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
+
 # checks of every landing
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test equiv
+CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -208,7 +213,7 @@ ci:
 # the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed clock_report scan_test xprop_test equiv
+	$(MAKE) --no-print-directory check_floorplan check_routed clock_report scan_test xprop_test assert_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
 

@@ -193,8 +193,17 @@ module ccd_correlator
     end
   end
 
+  // the state before the first reset is arbitrary, so the checks start after it
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(new_tile_end && !new_end_here) || (held_valid && !held_new_ended));
       assert (!(ref_tile_end && !ref_end_here) || (held_valid && !held_ref_ended));
     end
@@ -297,6 +306,7 @@ module ccd_correlator
   logic         step_ending;
   logic [191:0] new_row;
   logic [127:0] ref_window [5];
+  logic [7:0][127:0] ref_by_lag;
 
   assign lag_min = (step_row > 5'd15) ? 3'(step_row - 5'd15) : 3'd0;
   assign step_ending = step_active && (step_column == 3'd4) && (step_lag == lag_min);
@@ -338,6 +348,9 @@ module ccd_correlator
     end
   end
 
+  // rows by lag, with zero rows past lag 4 so that every value of the lag counter reads a defined row
+  assign ref_by_lag = {{3{128'd0}}, ref_window[0], ref_window[1], ref_window[2], ref_window[3], ref_window[4]};
+
   // issue one window row
   logic [1:0]   pixel_phase;
   logic [2:0]   window_offset;
@@ -369,7 +382,7 @@ module ccd_correlator
   end
 
   always_ff @(posedge clk) begin
-    issue_ref <= ref_window[3'd4 - step_lag];
+    issue_ref <= ref_by_lag[step_lag];
     issue_window <= window_shifted[127:0];
     issue_index <= issue_shift;
     issue_lag <= step_lag;
@@ -501,12 +514,15 @@ module ccd_correlator
 
   // accumulator bank, one gated word of C, Sn and Snn for each shift
   logic [SHIFTS-1:0][63:0] bank;
+  logic [31:0][63:0] bank_by_index;
   logic [63:0] bank_word;
   logic [23:0] total_product;
   logic [15:0] total_window;
   logic [23:0] total_square;
 
-  assign bank_word = mac3_first ? 64'd0 : bank[mac3_index];
+  // indices past the last shift read zero, so that every value of the 5-bit index is defined
+  assign bank_by_index = {{(32 - SHIFTS){64'd0}}, bank};
+  assign bank_word = mac3_first ? 64'd0 : bank_by_index[mac3_index];
   assign total_product = bank_word[63:40] + {4'b0, row_product};
   assign total_window = bank_word[39:24] + {4'b0, row_window};
   assign total_square = bank_word[23:0] + {4'b0, row_square};
@@ -723,7 +739,7 @@ module ccd_correlator
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(score_valid && !queue_grant && queue_count == 3'd4));
     end
   end
@@ -824,7 +840,7 @@ module ccd_correlator
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(score_valid && score_last && refine_state != REFINE_IDLE));
     end
   end
@@ -870,7 +886,7 @@ module ccd_correlator
   );
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (line_done == pixel_done);
     end
   end

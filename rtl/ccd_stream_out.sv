@@ -148,8 +148,17 @@ module ccd_stream_out
   end
 
   // credits bound the fifo
+  // the state before the first reset is arbitrary, so the checks start after it
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(store_push && store_count == 4'(STORE_BEATS)));
       assert (!(credit_take && credits == 6'd0));
     end
