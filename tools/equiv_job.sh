@@ -64,8 +64,11 @@ perl -0777 -pe '
     }
 ' "$netlist" > "$work/in/net.v" || fail "could not take the scan outputs off $netlist"
 
-# a value that the rtl leaves open would let the netlist take any value there, so the proof refuses it
-open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true)
+# a value that the rtl leaves open would let the netlist take any value there, so the job refuses it.
+# "x Const" marks the default arm of a choice whose arms cover every case that is used; the proof, with
+# golden_x: free, must then hold the netlist for every value that arm could take, so it is left to the proof.
+open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | grep -v -E '^x Const ' || true)
+grep -E '^x Const ' "$work/in/ref.findings" | sed 's/^/equiv: left to the proof: /' || true
 if [ -n "$open_values" ]; then
     echo "$open_values" | sed 's/^/  /' >&2
     grep -E '^warning .*(pass the end|undriven|full_case|parallel_case)' "$work/in/ref.findings" | sed 's/^/  /' >&2 || true
