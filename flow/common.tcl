@@ -5,8 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
 # outline
-set utilization 0.62
-set aspect 1.3
+# fixed by the SoC floorplan, from the derivation at 62% utilization in the specification
+set die_width 257.634
+set die_height 198.180
 set core_margin 1.08
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3.0}]

@@ -44,25 +44,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# utilization is cell and macro area over the core less the keep-out, and the die is 1.3 times as wide as
-# it is high, so the height is found by bisection
 set row_height 0.27
 set site_width 0.054
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-    set height [expr {($low + $high) / 2}]
-    set width [expr {$aspect * $height}]
-    set free [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - ($keepout_width_share * $width - $core_margin) * ($keepout_height_share * $height - $core_margin)}]
-    if {$free < $needed} {
-        set low $height
-    } else {
-        set high $height
-    }
-}
-set die_height [snap_up $high $row_height [expr {2 * $core_margin}]]
-set die_width [snap_up [expr {$aspect * $die_height}] $site_width [expr {2 * $core_margin}]]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$die_width - $core_margin}]

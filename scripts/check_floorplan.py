@@ -4,10 +4,11 @@ import re
 import sys
 
 UTILIZATION_PCT = 62.0
-# the outline is snapped to the row and site grid, which moves utilization by a few hundredths
-FLOORPLAN_TOLERANCE_PCT = 0.5
+# the outline is fixed, so utilization follows the netlist; outside this band the outline is derived again
+FLOORPLAN_TOLERANCE_PCT = 2.0
+OUTLINE_TOLERANCE_UM = 0.001
 # taps are left out and repair buffers are counted, so placement may only add
-PLACED_MARGIN_PCT = (-0.5, 8.0)
+PLACED_MARGIN_PCT = (-FLOORPLAN_TOLERANCE_PCT, 8.0)
 KEEPOUT_WIDTH_SHARE = 1 / 4
 KEEPOUT_HEIGHT_SHARE = 1 / 3
 LOW_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3", "V4"}
@@ -208,6 +209,11 @@ def main():
     # outline
     if abs(width / height - 1.3) > 0.005:
         misses.append(f"outline: width over height is {width / height:.4f}, not 1.3")
+    for key, value in (("die_width", width), ("die_height", height)):
+        if key not in settings:
+            misses.append(f"settings: {key} is not set")
+        elif abs(value - float(settings[key])) > OUTLINE_TOLERANCE_UM:
+            misses.append(f"outline: {key} is {value:.3f} um, not the fixed {settings[key]} um")
 
     # routing layers of the flow
     for key in ("signal_layers", "clock_layers"):

@@ -75,3 +75,7 @@ max = 22
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 1
+
+[[goal]]
+figure = "die_area_um2"
+max = 51060
