@@ -44,6 +44,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # half as many of them as of buffers
 set hold_margin 5
 set slew_margin 10
+# sign-off read the worst setup slack 1.6 ps below the flow's on the layout of run r13
+set eco_setup_margin 3.0
+# a point under the specification's 28% SLVT cap, so that a later ECO has room
+set slvt_target_pct 27.0
+set slvt_recovery_tolerance 0.2
+set slvt_recovery_batch 400
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
@@ -146,6 +152,77 @@ proc repair_design_with_scan {args} {
     unset_case_analysis [get_ports scan_en]
     repair_design {*}$args
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# threshold voltage recovery
+# setup repair takes SLVT wherever it gains, so after routing the cells with the most setup slack go back
+# to their LVT twins, which share the footprint and the pins, until the share is under the target. A group
+# of swaps that takes the worst setup slack more than the tolerance below where it started is taken back
+# and tried again in halves, since a swap also changes the load on its drivers, which may be critical.
+proc recover_slvt {target_pct tolerance_ps batch} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set name [$master getName]
+        if {![string match *_ASAP7_75t_SL $name]} continue
+        incr slvt
+        set twin [$db findMaster "[string range $name 0 end-2]L"]
+        if {$twin eq "NULL"} continue
+        set slack ""
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set slack ""
+                break
+            }
+            set value [get_property $pin slack_max]
+            if {$value eq "" || $value eq "INF"} continue
+            if {$slack eq "" || $value < $slack} {
+                set slack $value
+            }
+        }
+        if {$slack eq ""} continue
+        lappend candidates [list $slack $inst $twin $master]
+    }
+    set excess [expr {$slvt - int(floor($target_pct * $cells / 100.0))}]
+    set start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set limit [expr {$start - $tolerance_ps}]
+    set swapped 0
+    set index 0
+    set size $batch
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    while {$swapped < $excess && $index < [llength $candidates]} {
+        set group [lrange $candidates $index [expr {$index + min($size, $excess - $swapped) - 1}]]
+        foreach candidate $group {
+            [lindex $candidate 1] swapMaster [lindex $candidate 2]
+        }
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$worst >= $limit} {
+            incr index [llength $group]
+            incr swapped [llength $group]
+            set size [expr {min($batch, 2 * $size)}]
+            continue
+        }
+
+        # a group that costs slack is halved until one cell is left, and that cell stays SLVT
+        foreach candidate $group {
+            [lindex $candidate 1] swapMaster [lindex $candidate 3]
+        }
+        if {[llength $group] > 1} {
+            set size [expr {max(1, [llength $group] / 2)}]
+        } else {
+            incr index
+        }
+    }
+    set share [expr {100.0 * ($slvt - $swapped) / max($cells, 1)}]
+    puts "recover_slvt: $swapped of $slvt SLVT cells to LVT, share [format %.2f $share] %, worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+    return $swapped
 }
 
 proc report_limits {path} {

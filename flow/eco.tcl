@@ -26,8 +26,8 @@ global_route -start_incremental
 repair_design_with_scan -slew_margin $slew_margin
 # the last few picoseconds take threshold-voltage swaps, which the earlier stages leave out to hold
 # the SLVT share down
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[sta::worst_slack_cmd min] < 0} {
     unset_dont_use $hold_cells
@@ -69,6 +69,12 @@ if {[dict size $touched]} {
 } else {
     file copy -force $results/route_drc.rpt $results/eco_drc.rpt
 }
+
+# threshold voltage recovery on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco_routed.spef
+read_spef $results/eco_routed.spef
+recover_slvt $slvt_target_pct $slvt_recovery_tolerance $slvt_recovery_batch
 
 # fill
 filler_placement $filler_cells
