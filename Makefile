@@ -193,7 +193,7 @@ CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test assert_te
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
-ci_flow: final check_floorplan check_routed clock_report handoff
+ci_flow: final check_floorplan check_routed clock_report path_report handoff
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 ci_early: $(FLOW_DIR)/placed.odb
@@ -213,10 +213,11 @@ ci:
 # the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed clock_report scan_test xprop_test assert_test equiv
+	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
 
 include tools/equiv.mk
 include flow/clocks.mk
+include flow/paths.mk
 include flow/handoff.mk

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $results/eco.odb
 set clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
 set corners {slow fast}
 foreach corner $corners {
     read_spef -corner $corner $results/eco.spef
@@ -201,6 +201,69 @@ foreach name $clock_names {
 }
 dict set figures sram_shared_leaves [llength $shared_leaves]
 
+# scan enable in shift mode
+# scan_en is held constant in both modes, so no mode times its transition. The shift mode times it here
+# at the slow corner with the case analysis lifted, from the input delay that its constraints give the port.
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty [read_list $kit/lib_ss.list]
+read_spef -corner shift_slow $results/eco.spef
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+
+# the database escapes the brackets in its names and the timer does not, so the backslashes are dropped
+set enable_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm SE] eq "NULL"} continue
+    set pin [string map {\\ {}} [$inst getName]]/SE
+    if {[dict get $gate_masters [$master getName]]} {
+        dict set enable_pins $pin gate
+    } elseif {[$master findMTerm SI] ne "NULL"} {
+        dict set enable_pins $pin flop
+    }
+}
+
+set enable_rows {}
+set other_ends 0
+set port_arrival ""
+foreach path [find_timing_paths -from [get_ports scan_en] -path_delay max -scenes shift_slow \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {![dict exists $enable_pins $pin]} {
+        incr other_ends
+        continue
+    }
+    set start [get_property [lindex [get_property $path points] 0] arrival]
+    set arrival [get_property $path arrival]
+    set slack [get_property $path slack]
+    if {[dict exists $enable_rows $pin] && [lindex [dict get $enable_rows $pin] 2] <= $slack} continue
+    dict set enable_rows $pin [list $arrival [expr {$arrival - $start}] $slack]
+    set port_arrival $start
+}
+
+set shift_period [get_property [get_clocks clk] period]
+set enable_summary {}
+foreach kind {flop gate} {
+    set pins [dict keys [dict filter $enable_pins value $kind]]
+    set reached {}
+    foreach pin $pins {
+        if {[dict exists $enable_rows $pin]} {
+            lappend reached [list $pin {*}[dict get $enable_rows $pin]]
+        }
+    }
+    dict set figures scan_en_${kind}s [llength $pins]
+    set latest [lindex [lsort -real -index 1 $reached] end]
+    set worst [lindex [lsort -real -index 3 $reached] 0]
+    lappend enable_summary [list $kind [llength $pins] [llength $reached] $latest $worst]
+}
+set reached [lmap {pin row} $enable_rows {list $pin {*}$row}]
+dict set figures scan_en_pins [llength $reached]
+if {[llength $reached]} {
+    dict set figures scan_en_arrival_ps [format %.1f [lindex [lsort -real -index 1 $reached] end 1]]
+    dict set figures scan_en_delay_ps [format %.1f [lindex [lsort -real -index 2 $reached] end 2]]
+    dict set figures scan_en_slack_ps [format %.1f [lindex [lsort -real -index 3 $reached] 0 3]]
+}
+
 set file [open $results/clocks.figures w]
 dict for {key value} $figures {
     puts $file "$key $value"
@@ -251,6 +314,23 @@ foreach entry $shared_leaves {
     lassign $entry label net leaf loads
     puts $file "    $label net $net driver [expr {$leaf eq "" ? "none" : $leaf}] loads $loads"
 }
+puts $file ""
+puts $file "Scan enable in shift mode at the slow corner, case analysis lifted"
+puts $file ""
+puts $file "Arrivals count from the clk edge at its source and hold the input delay of the shift constraints, which"
+puts $file "puts scan_en [expr {$port_arrival eq "" ? "nowhere" : "at [format %.1f $port_arrival] ps"}] at the port. Delay is from the port, slack against the [format %g $shift_period] ps shift period."
+puts $file ""
+puts $file [format "%-6s %6s %8s %8s %7s %8s  %s" kind pins reached latest delay slack "worst pin"]
+foreach entry $enable_summary {
+    lassign $entry kind pins count latest worst
+    if {$count} {
+        puts $file [format "%-6s %6d %8d %8.1f %7.1f %8.1f  %s" $kind $pins $count [lindex $latest 1] \
+            [lindex $latest 2] [lindex $worst 3] [lindex $worst 0]]
+    } else {
+        puts $file [format "%-6s %6d %8d %8s %7s %8s  %s" $kind $pins $count - - - -]
+    }
+}
+puts $file "Other endpoints that scan_en reaches: $other_ends"
 puts $file ""
 puts $file "Figures"
 puts $file ""

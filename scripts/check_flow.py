@@ -17,6 +17,7 @@ BARS = {
 CLOCK_BARS = {
     "port_register_gap_ps": ("clock-ports", lambda value: value <= 30.0, "port register over 30 ps from the mean clock arrival"),
     "sram_offset_ps": ("clock-sram", lambda value: value <= 30.0, "SRAM clock pin over 30 ps from the mean register arrival"),
+    "scan_en_slack_ps": ("clock-scan-enable", lambda value: value >= 0.0, "scan_en late at a scan enable pin in shift mode"),
 }
 CLOCK_REPORTED = ["insertion_min_ps", "insertion_mean_ps", "insertion_max_ps", "skew_ps"]
 
@@ -99,6 +100,21 @@ def check_clocks(judge, clocks, corners):
         if srams == 0:
             judge.fail(f"no SRAM clock pins in corner {corner}")
     judge.bar("sram_shared_leaves", BARS["sram_shared_leaves"])
+    check_scan_enable(judge)
+
+
+# each scan flop and clock gate takes its enable from scan_en, and the layout holds both kinds
+def check_scan_enable(judge):
+    flops = judge.report("scan_en_flops")
+    gates = judge.report("scan_en_gates")
+    pins = judge.report("scan_en_pins")
+    judge.report("scan_en_arrival_ps")
+    judge.report("scan_en_delay_ps")
+    judge.bar("scan_en_slack_ps", CLOCK_BARS["scan_en_slack_ps"])
+    if flops == 0 or gates == 0:
+        judge.fail(f"scan_en_flops {flops:g}, scan_en_gates {gates:g}: no scan flops or no clock gates found")
+    if None not in (flops, gates, pins) and pins != flops + gates:
+        judge.fail(f"scan_en_pins {pins:g}: scan_en reaches {pins:g} of {flops + gates:g} scan enable pins")
 
 
 def main():
