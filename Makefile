@@ -221,3 +221,7 @@ include tools/equiv.mk
 include flow/clocks.mk
 include flow/paths.mk
 include flow/handoff.mk
+include flow/abstract.mk
+
+# the hand-off views are held to the routed layout
+handoff: abstract_check sdc_check lef_check
