@@ -80,6 +80,39 @@ S5    serious   The asynchronous assertion of the reset      Two ordinary flops 
                 tready and tvalid can go metastable.         includes them.
 ====  ========  ===========================================  =============================================  ================================
 
+Review of the signed-off layout
+-------------------------------
+
+The layout of run r13 was read as a hand-off to the SoC integrator.
+
+====  ========  ===========================================  =============================================  ================================
+id    severity  failing case                                 fix                                            covered by
+====  ========  ===========================================  =============================================  ================================
+H1    minor     The floorplan derived the die from each      The die, core margin and keep-out are fixed    floorplan check on the
+                netlist at 62%, so any netlist change        settings; the floorplan reports the            floorplan, placed and routed
+                moved the outline that the SoC floorplan     utilization in them, held within 2 points of   DEF; die_area_um2 goal of the
+                holds.                                       62%; the limits hold the die area as a goal.   locked limits (run r14)
+H2    minor     The list of open items held the cell         Both rows dropped; the README notes the cell   sign-off run r14 with no open
+                ceiling of the limits and the macro power    count against the requirements' estimate and   items
+                that the analysis adds to the Liberty        the drop and power figures as estimates.
+                views, though neither fails a check.
+H3    serious   The reference row by lag (lags 5 to 7) and   Rows past the end read zero; the equivalence   equivalence check, X values
+                the accumulator bank (indices 25 to 31)      job refuses open values and keeps X values     free (run r14);
+                were read past their ends, so equivalence    free in the proof.                             ``tests/cases/rtl_read_past_end.py``
+                took an RTL X as don't-care and accepted                                                    is refused
+                any netlist value there.
+H4    minor     A run from random start 1 stopped at 355 ps  The checks of ``ccd_correlator`` and          ``make assert_test``: random
+                on the correlator's divider check, before    ``ccd_stream_out`` wait for their domain's     start quiet, one planted fault
+                the reset reached it.                        first reset and rest while it is asserted.     caught in each module
+H5    minor     The run records named no worst path, with    ``make path_report`` lists the worst setup     run record r14
+                1.3 ps of setup slack at SS.                 and hold paths of each mode by unit, depth
+                                                             and macro or port.
+H6    minor     ``scan_en`` is constant in both modes, so    The clock report times it at SS in shift       clock report (run r14), flow
+                no mode timed its transition to the 14,492   mode with the case analysis lifted, and the    check bar clock-scan-enable
+                scan flops and 25 clock gates.               flow check bars a negative slack or a pin
+                                                             not reached.
+====  ========  ===========================================  =============================================  ================================
+
 Status
 ------
 

@@ -15,7 +15,10 @@ cycle. The design is built at ``LANES = 2``, which is the only value it
 supports (see Sizing).
 
 The RTL is frozen. A later change needs a reason from a report, a review or
-a failing test.
+a failing test. One change followed the review of the signed-off layout: two
+array reads in the correlator now give a defined value for every index, and
+the RTL checks wait for the first reset (design review, section Review of
+the signed-off layout).
 
 Ports, registers and the order of colliding requests are specified in the
 interface specification. This document gives the function, the number
@@ -505,8 +508,28 @@ The die is a rectangle W by H with W = 1.3 H, less a keep-out in the
 northeast corner of W/4 by H/3 that holds no cells, macros or rows, and no
 wiring or power below M5. Utilization is the synthesized cell area (scan flops
 included) plus the macro area, over the core area less the keep-out, and
-starts at 62%. The outline is fixed from the first synthesis, and the figures
-of that derivation are recorded in the run records.
+starts at 62%.
+
+The outline was derived once, from the netlist of the RTL freeze. Its
+12,966 um2 of cells (scan flops counted) and 15,530 um2 of macros need
+45,959 um2 of core less the keep-out at 62%, which on the row and site grid
+gives a die of 257.634 by 198.180 um, 51,058 um2 (floorplan stage of run
+r13). The SoC floorplan holds the block to that outline, so it is now a fixed
+setting of the floorplan and no longer follows the netlist.
+
+===========================  ==========================================
+item                         value (um)
+===========================  ==========================================
+die                          257.634 by 198.180
+core                         1.080 inside each edge
+keep-out                     x from 193.212, y from 132.066, to the
+                             northeast corner
+===========================  ==========================================
+
+The floorplan reports the utilization that the current netlist gives in this
+outline, and it must lie within 2 points of 62%. Outside that band the
+outline is derived again together with the SoC floorplan. The netlist of run
+r14 gives 61.51%.
 
 ===========================  ==========================================================
 region                       contents
