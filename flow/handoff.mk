@@ -51,8 +51,10 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/views.sha256
 	$(call pnr_run,flow/handoff.tcl,$(HANDOFF_WORK)/views.log)
 
 # pin check and manifest
-$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/check_pins.py
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) $(SYNTH_DIR)/final.v scripts/check_pins.py
 	python3 scripts/check_pins.py --netlist $(HANDOFF_DIR)/$(TOP).v --lef $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
+	@# the equivalence check proves the final netlist, so the hand-off netlist must be that file exactly
+	cmp $(SYNTH_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	@{ printf 'file\tsha256\tproduced by\n'; \
 	for path in $(HANDOFF_FILES); do \
 		name=$$(basename $$path); \
