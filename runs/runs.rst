@@ -22,15 +22,22 @@ r10    route, half-pitch grid    c13b800      +2.8      0         +6.3    31    
 r11    whole sign-off of r10     c13b800      +1.1      0         +6.2    -         0      95,109  14,186
 r12    route, scan tree repair   d815ba4      +2.9      0         +6.4    42        0      93,176  14,006
 r13    whole sign-off of r12     b2c80c7      +1.3      0         +6.3    -         0      93,945  14,039
+r14    new RTL, fixed outline    ee35b22      +1.3      0         +6.5    16        0      92,081  13,928
+r15    ECO with SLVT recovery    08d67ff      +8.5      0         +6.5    16        0      92,081  13,928
+r16    whole sign-off of r15     08d67ff      +6.7      0         +6.4    -         0      92,850  13,962
+r17    whole sign-off, recorded  72159b1      +6.7      0         +6.4    -         0      92,850  13,962
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
 from the layout's cell area. In r10 and r12 the overflow counts edges one
 track over the derated capacity, all with free tracks.
 
-Sign-off rows (r07, r09, r11, r13) give the command's own slack over all corners and
-modes, its placed cell count and cell area. runs/signoff.csv holds the main
-figures of r13, written by the sign-off command with ``--record``.
+Sign-off rows (r07, r09, r11, r13, r16, r17) give the command's own slack
+over all corners and modes, its placed cell count and cell area. r14 ended
+at 28.99% SLVT, over the specification's cap of 28%; r15 ends at 27.00%.
+runs/signoff.csv holds the main figures of r17, written by the sign-off
+command with ``--record``.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
-r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst.
+r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
+r14_closure.rst.
