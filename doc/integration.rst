@@ -4,122 +4,335 @@ Mahaleb-CCD integration
 Mahaleb-CCD is delivered as one hardened block, ``mahaleb_ccd``, routed on
 ASAP7 with 36 ``fakeram7_128x64`` and 9 ``fakeregfile_128x64`` macros inside.
 The SoC places it as a macro, connects its supplies on M9 and its 481 signal
-ports on three edges. Port functions, registers and timing budgets are given
-in the Mahaleb-CCD interface, and the derivation of the outline in the
-Mahaleb-CCD specification, section Floorplan.
+ports on the west, south and east edges. Port functions, registers and
+timing budgets are given in the Mahaleb-CCD interface, and the derivation of
+the outline and the grid in the Mahaleb-CCD specification, sections
+Floorplan and Power grid.
 
-Outline
--------
+The figures below come from the layout of run r15, built from commit
+08d67ff, and from its whole sign-off, run r17, which ended SIGNOFF PASS.
+Each table names the report it was taken from. Coordinates are in
+micrometres from the lower left corner of the block, and times are in ps.
 
-The block is a rectangle with its origin at the lower left corner. All
-coordinates are in micrometres.
+Outline and keep-out
+--------------------
 
-==========================  ===============================================
-item                        value
-==========================  ===============================================
-size                        257.634 by 198.180
-core                        1.080 inside each edge
-keep-out (northeast)        x from 193.212 to 257.634, y from 132.066 to
-                            198.180
-layers used by signals      M1 to M7
-layers used by the grid     M1, M2 and M5 to M9
-==========================  ===============================================
+====================  ======================================  ======================
+item                  corners                                 size
+====================  ======================================  ======================
+die                   (0, 0) to (257.634, 198.180)            51,058 um2
+core                  (1.080, 1.080) to (256.554, 197.100)    1.080 inside each edge
+keep-out (northeast)  (193.212, 132.066) to (257.634,         64.422 by 66.114
+                      198.180)
+====================  ======================================  ======================
+
+Floorplan report, run r15.
 
 The keep-out holds no cells, rows, macros or wiring below M5. The abstract
-obstructs M1 to M4 over the whole keep-out, so the SoC can place nothing
-there and route no wire below M5 there either. Above M4 the keep-out carries
-only the block's supply straps and a few signal wires. Over the rest of the
-block M1 to M4 are almost fully obstructed and M5 to M7 in part, and M8 and
-M9 hold only the supply straps.
+obstructs M1 to M4 over all of it, up to the die edge, so the SoC can place
+nothing there and route no wire below M5. Above M4 the keep-out carries the
+supply straps and wires of 41 signal nets of the block on M5 to M7 (routed
+layout, run r15). There the abstract obstructs 8% of M5, 27% of M6 and 15%
+of M7, and the SoC can route in the rest. Outside the keep-out it obstructs
+84% to 90% of each of M1 to M4, 55% of M5, 76% of M6 and 41% of M7 (abstract,
+run r15). The block's signal wiring lies on M2 to M7 (sign-off wire lengths,
+run r17), and its grid on M1, M2 and M5 to M9. M8 and M9 hold only the supply
+mesh, and on M9 each pair of a VSS and a VDD strap is obstructed as one band
+4.8 wide, which leaves gaps of 6.0 between the pairs.
 
 Supplies
 --------
 
 The block has one supply domain, with the pins ``VDD`` (power) and ``VSS``
-(ground). Each is a set of vertical straps on M9, 1.6 wide, that run from
-y = 1.071 to y = 197.109 and alternate with those of the other net across
-the whole width, one strap of each net every 10.8 um. The abstract gives
-the position of every strap.
+(ground). Both are sets of vertical straps on M9, 1.6 wide, that run from
+y = 1.071 to y = 197.109, across the keep-out too. Every VDD strap lies 1.6
+east of a VSS strap, the pairs repeat every 10.8 across the width, and one
+more VSS strap stands at the east end. The abstract gives every strap.
 
-The block has no supply pins on lower layers. Because M9 is the top routing
-layer of the kit, the SoC grid must land on these straps on M9 or through V9
-from the Pad layer.
+=====  ======  =====  ====================  =====  ====================
+pin    straps  width  west edges, x         pitch  extent, y
+=====  ======  =====  ====================  =====  ====================
+VDD    23      1.6    8.88 to 246.48        10.8   1.071 to 197.109
+VSS    24      1.6    5.68 to 254.08        10.8   1.071 to 197.109
+=====  ======  =====  ====================  =====  ====================
+
+Abstract, run r15.
+
+The block has no supply pins on lower layers and no ring. M9 is the top
+routing layer of the kit, so the SoC grid must land on these straps on M9
+itself or through V9 from the Pad layer. The static drop given under Power
+and IR drop was computed with every strap held at the ideal supply, so the
+SoC must connect every strap.
 
 Pin edges
 ---------
 
-Signal pins are 0.024 by 0.084 shapes on the die edge, 0.24 apart or more.
-The pin order file, ``mahaleb_ccd_pins.csv``, lists every pin with its
-direction, bus index, edge, layer and centre, sorted by edge and by position
-along it.
+Signal pins are rectangles of 0.024 by 0.084 on the die edge, on M4 along
+the west and east edges and on M5 along the south edge, at least 0.24 apart.
+The north edge has no pins. The pin order file, ``mahaleb_ccd_pins.csv``,
+lists every pin with its direction, bus index, edge, layer and centre,
+sorted by edge and by position along it.
 
-======================================  =====  =====  ===========================
-ports                                   edge   layer  centres
-======================================  =====  =====  ===========================
-``s_new_*``                             west   M4     y from 133.3 to 179.6
-``s_ref_*``                             west   M4     y from 23.6 to 61.3
-``m_coh_*``                             east   M4     y from 73.3 to 114.3, below
-                                                      the keep-out
-``clk``, ``rst_n``, ``presetn``,        south  M5     x from 136.2 to 138.6
-``pclk``
-``apb_*``, ``irq``, ``scan_*``,         south  M5     x from 2.0 to 255.5
-``test_mode``
-======================================  =====  =====  ===========================
+==============================================  =====  =====  ===============================
+ports                                           edge   layer  centres
+==============================================  =====  =====  ===============================
+``s_new_*`` (163)                               west   M4     y from 139.068 to 178.428
+``s_ref_*`` (131)                               west   M4     y from 24.828 to 65.148
+``m_coh_*`` (67)                                east   M4     y from 74.268 to 112.428
+``apb_penable``, ``apb_pwdata[31:16]``          south  M5     x from 2.028 to 5.868
+``scan_in[7:0]``, ``scan_in[15:10]``            south  M5     x from 6.108 to 9.228
+``clk``, ``rst_n``, ``presetn``, ``pclk``       south  M5     x 136.188, 138.108, 138.348,
+                                                              138.588
+``test_mode``, ``scan_out``                     south  M5     x from 148.428 to 152.268
+other ``apb_*``, ``irq``                        south  M5     x from 152.508 to 167.868
+``scan_en``                                     south  M5     x 168.108
+``scan_in[8]``, ``scan_in[9]``                  south  M5     x 255.228, 255.468
+==============================================  =====  =====  ===============================
 
-Clocks and resets
+Pin order file, run r15 (294 pins west, 120 south, 67 east).
+
+Clocks
+------
+
+The SoC provides two clocks that are asynchronous to each other. Each has
+its own tree inside the block, rooted at its pin.
+
+=========  =======  =======  ==========================================
+clock      func     shift    domain
+=========  =======  =======  ==========================================
+``clk``    709 ps   10 ns    everything but the APB slave
+``pclk``   5 ns     10 ns    APB slave, configuration staging, status
+=========  =======  =======  ==========================================
+
+The timing models carry the insertion delay of each tree as clock tree path
+arcs on its pin, without derates. The port budgets count from the mean clock
+arrival over the block's flops, and the constraints stand for it with the
+flop closest to that mean. The hand-off constraints, written with SS and FF
+loaded, name ``u_correlator.g_bank[6].word[42]$_DFF_P_`` for ``clk`` and
+``u_apb.apb_prdata[23]$_DFFE_PP_`` for ``pclk``, and each timing model counts
+from the flop closest to the mean at its own corner. The table gives, from
+the block's pin at an ideal clock edge, the arcs and the arrival at that
+flop of each corner (the budget register), early and late with the block's
+derates and midway between them.
+
+=========  ======  =======  =======  =============  ============  ==============
+clock      corner  min arc  max arc  budget, early  budget, late  budget, midway
+=========  ======  =======  =======  =============  ============  ==============
+``clk``    SS      178.2    218.2    177.0          209.0         193.0
+``clk``    TT      134.4    164.3    134.5          157.7         146.1
+``clk``    FF      109.6    135.4    111.0          129.0         120.0
+``pclk``   SS      55.6     62.1     53.7           64.3          59.0
+``pclk``   TT      44.1     49.3     42.7           50.8          46.7
+``pclk``   FF      37.5     42.0     36.5           43.0          39.7
+=========  ======  =======  =======  =============  ============  ==============
+
+Arcs at the rising edge and 0 ps input transition from the timing models,
+budget register from the timing model check, run r15.
+
+The sign-off and the clock report time the routed layout with the
+functional constraints, which put a BUFx4 driving cell in front of each
+clock pin. They count from the clock edge at that cell and take each pin
+midway between its early and late arrival, so their figures lie 9 to 28 ps
+above those from the pin. The clock gates of ``clk`` sit one level up the
+tree and set its minimum.
+
+=========  ======  ========  ======  ======  ======  =====  =====  =========  =========
+clock      corner  sign-off  report  report  report  skew   flops  SRAM pin   port
+                   mean      min     mean    max            min    offset     register
+                                                                              offset
+=========  ======  ========  ======  ======  ======  =====  =====  =========  =========
+``clk``    SS      220.5     165.2   218.4   236.3   71.1   209.7  20.0       13.5
+``clk``    TT      163.3     -       -       -       -      -      -          11.1
+``clk``    FF      131.5     98.4    129.5   141.7   43.3   121.8  12.5       10.3
+``pclk``   SS      82.8      80.8    81.8    82.6    1.8    80.8   -          1.0
+``pclk``   TT      61.4      -       -       -       -      -      -          1.0
+``pclk``   FF      49.4      47.7    48.8    49.7    2.0    47.7   -          1.0
+=========  ======  ========  ======  ======  ======  =====  =====  =========  =========
+
+Sign-off run r17 and clock report of run r15. The report covers SS and FF over 14,390
+registers on ``clk`` (25 of them clock gates) and 135 on ``pclk``, and the TT
+port register offset is the sign-off's. The worst offsets of the 54 SRAM
+clock pins and of the registers on port paths count from the mean of the
+flops and must stay within 30 ps. The sign-off gives a clock skew of 26.1 ps
+and a clock slew of at most 28.1 ps at TT.
+
+The SoC tree must reach the block's clock pin earlier than the SoC
+registers that exchange data with the block, by the midway arrival of the
+budget register at each corner, so that both ends of every interface see the
+same edge. The arcs of the models already hold the insertion, so timing at
+the top is right with any balance. A tree that treats the pin as a plain
+sink, however, puts the block's registers 193 ps late at SS, which adds to
+the hold requirement at every input and to the clock-to-output time of
+every output.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, asserted asynchronously and released inside the block
+through a synchronizer of their own, so either may be asserted and released
+in any cycle of either clock, alone or together with the other. The state of
+the ports during reset is given in the Mahaleb-CCD interface, section Resets
+at the ports, and the minimum lengths are derived in the Mahaleb-CCD
+specification, section Clocks, resets and modes.
+
+===========  =======  ==========================================================
+reset        minimum  effect when asserted alone
+===========  =======  ==========================================================
+``rst_n``    25 ns    The core drops every tile in flight and returns to row 0,
+                      column 0 with its default configuration. The streams are
+                      not ready, and core APB accesses end with PSLVERR.
+``presetn``  35 ns    The APB registers return to their defaults and ``irq``
+                      falls. The core keeps its committed configuration, and
+                      stream traffic continues.
+===========  =======  ==========================================================
+
+After ``rst_n`` the sources must restart both streams at a tile start. After
+scan test both resets must be applied in the functional mode, each for at
+least its minimum length.
+
+Port budgets
+------------
+
+Each port has a register next to its pin. A budget is the delay outside the
+block, counted from the mean clock arrival at the block's registers, and
+applies with the outside drivers taken as ``BUFx4_ASAP7_75t_L``, output loads
+of 10 fF and 21 ps of setup and 8 ps of hold uncertainty. In the shift mode
+every port, the resets included, has 2,500 / 0 against its clock at 10 ns.
+
+=================  ==================================================  =====  ==========  ==========
+interface          ports                                               clock  input       output
+                                                                              max / min   max / min
+=================  ==================================================  =====  ==========  ==========
+new-pass stream    ``s_new_*``                                         clk    320 / 0     320 / 0
+reference stream   ``s_ref_*``                                         clk    320 / 0     320 / 0
+coherence stream   ``m_coh_*``                                         clk    285 / 0     285 / 0
+APB                ``apb_*``, ``irq``                                  pclk   2,500 / 0   2,500 / 0
+scan, chains 0-14  ``scan_en``, ``test_mode``, ``scan_in[14:0]``,      clk    177.25 / 0  177.25 / 0
+                   ``scan_out[14:0]``
+scan, chain 15     ``scan_in[15]``, ``scan_out[15]``                   pclk   1,250 / 0   1,250 / 0
+=================  ==================================================  =====  ==========  ==========
+
+Functional constraints.
+
+The models give the following worst slack at these budgets.
+
+=================  ======  ======  ======  ======  ======  ======
+interface          SS      SS      TT      TT      FF      FF
+                   setup   hold    setup   hold    setup   hold
+=================  ======  ======  ======  ======  ======  ======
+new-pass stream    12.7    74.4    122.9   44.7    178.0   27.7
+reference stream   16.9    59.6    126.7   41.6    182.9   26.4
+coherence stream   14.6    50.1    131.5   33.7    194.9   23.9
+APB                1533.5  60.2    1847.2  36.3    2019.5  22.8
+scan, chains 0-14  178.7   62.3    289.4   39.2    349.1   20.0
+scan, chain 15     3494.6  107.4   3573.9  70.2    3618.9  48.6
+=================  ======  ======  ======  ======  ======  ======
+
+Timing model check, run r15, at 0 ps input transition and 10 fF.
+
+With the BUFx4 drivers of the constraints the worst-path report of run r15
+finds 4.3 ps of setup slack at ``s_new_tvalid``, 5.8 ps at ``m_coh_tready``
+and 7.1 ps at ``s_ref_tvalid`` at SS, so the block has no reserve to give
+to an SoC path that needs more than its budget.
+
+The resets carry no budget. The functional constraints bound ``rst_n`` to
+one ``clk`` period and ``presetn`` to one ``pclk`` period from the pin, and
+the netlist meets these bounds with 109.8 ps and 4,306.5 ps of slack at SS
+(timing model check, run r15). The models turn the bounds into setup arcs
+without hold arcs, which the checks of the views explain, so the reset
+paths must be timed on the netlist.
+
+Modes and scan
+--------------
+
+In the functional mode (func) ``scan_en`` and ``test_mode`` must be held
+low, and ``scan_out`` can be left open, since its value is not defined in
+that mode. The timing models and ``mahaleb_ccd_func.sdc`` cover this mode. In
+scan shift (shift) both are held high, ``rst_n`` and ``presetn`` bypass their
+synchronizers and the tester controls every reset. This mode is timed on the
+netlist with ``mahaleb_ccd_shift.sdc``. While ``scan_en`` is high the chip
+enable of every SRAM macro is held low and the clock gates are open. The
+modes are defined in the Mahaleb-CCD specification, section Clocks, resets
+and modes.
+
+Scan is full except for the eight flops of the two reset synchronizers, with
+14,492 scan flops in 16 chains. No chain crosses clocks, and chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]``.
+
+=====  ========  =====  ===============  ================
+chain  clock     flops  ``scan_in``, x   ``scan_out``, x
+=====  ========  =====  ===============  ================
+0      ``clk``   957    6.108            152.268
+1      ``clk``   957    7.788            150.588
+2      ``clk``   957    8.028            150.348
+3      ``clk``   958    8.268            150.108
+4      ``clk``   957    8.508            149.868
+5      ``clk``   958    8.748            149.628
+6      ``clk``   957    8.988            149.388
+7      ``clk``   958    9.228            149.148
+8      ``clk``   958    255.228          148.908
+9      ``clk``   957    255.468          148.668
+10     ``clk``   957    6.348            152.028
+11     ``clk``   958    6.588            151.788
+12     ``clk``   957    6.828            151.548
+13     ``clk``   958    7.068            151.308
+14     ``clk``   957    7.308            151.068
+15     ``pclk``  131    7.548            150.828
+=====  ========  =====  ===============  ================
+
+Scan chains of the routed layout and pin order file, run r15.
+
+``scan_en`` drives the scan enable of 14,492 flops and 25 clock gates. At SS
+in the shift mode the last of them, ``u_resampler.new_rd_addr[23]``, sees it
+2,363 ps after the port, with 5,024 ps of slack against the 10 ns period
+(clock report, run r15). The tester must change ``scan_en`` at least that
+long before the next active clock edge.
+
+Power and IR drop
 -----------------
 
-The SoC provides two clocks that are asynchronous to each other, and one
-active-low reset for each.
+Power and the static drop are estimates, because the SRAM macros are the
+kit's abstracts and have no power model. The sign-off adds 1.5 mW for each
+macro to the power of its Liberty view, and takes the activity of the
+workload bench in the functional mode at TT.
 
-===========  ======  ======  =========================================
-port         func    shift   function
-===========  ======  ======  =========================================
-``clk``      709 ps  10 ns   core clock
-``pclk``     5 ns    10 ns   APB clock
-``rst_n``    -       -       core reset, asserted asynchronously
-``presetn``  -       -       APB reset, asserted asynchronously
-===========  ======  ======  =========================================
+=================  ==========================================================
+figure             run r17
+=================  ==========================================================
+power              352.2 mW, of it 278.5 mW in the macros, 11.7 mW in the
+                   clock trees and 6.1 mW of leakage
+static drop, VDD   1.35% (9.42 mV), worst at ``clkbuf_3_7_0_clk``
+                   (222.858, 34.290)
+static drop, VSS   1.13% (7.92 mV), worst at ``u_coherence.u_sums2.u_macro``
+                   (205.546, 18.720)
+=================  ==========================================================
 
-The minimum reset lengths and the state of the ports during reset are given
-in the Mahaleb-CCD interface, section Resets at the ports.
+Sign-off, run r17.
 
-Both clocks have their own tree inside the block. The Liberty models carry
-its early and late insertion delay as clock tree path arcs, so the SoC tree
-can be balanced against it. The port budgets count from the mean clock
-arrival at the block's registers, as the Mahaleb-CCD interface, section
-Integration, gives them. Against an SoC tree that ignores the insertion
-delay, the hold requirements at the input pins are therefore large, because
-the data must stay until the clock has passed the block's own tree.
-
-Modes
------
-
-In functional use ``scan_en`` and ``test_mode`` must be held low, and
-``scan_out`` can be left open, since its value is not defined in that mode.
-In scan shift both are held high, ``rst_n`` and ``presetn`` bypass their
-synchronizers and the tester controls every reset. The block has 16 chains.
-Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and no chain crosses
-clocks. The modes are defined in the Mahaleb-CCD specification, section
-Clocks, resets and modes.
+The drop was computed with every M9 strap held at the ideal supply, so it is
+the block's own share, and the drop of the SoC grid up to the straps adds to
+it. Against the 3% limit, which the Mahaleb-CCD specification, section Power
+grid, shares between the block and the SoC grid, the SoC keeps 1.65 points
+on VDD and 1.87 on VSS.
 
 Hand-off views
 --------------
 
-The views are built by ``make handoff`` from the routed database of the last
-layout stage, into ``build/handoff``. Each corner's timing views come from a
-run of their own with that corner's Liberty alone, because with several
-corners loaded the fast view takes the slow clock-to-output and hides hold
-misses at the top. ``manifest.tsv`` gives the SHA-256 of each file and what
-produced it.
+``make handoff`` builds the views from the ECO database of the final layout
+into ``build/handoff`` and then runs the checks of the views. Each corner's
+timing views come from a run of their own with that corner's Liberty alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the top. ``manifest.tsv`` gives the
+SHA-256 of each file and what produced it.
 
 =============================  ==========================================  ==========================================
 file                           contents                                    produced by
 =============================  ==========================================  ==========================================
 ``mahaleb_ccd.gds``            layout                                      copy of the final GDS stream
-``mahaleb_ccd.lef``            abstract with signal pins, supply pins and  ``write_abstract_lef`` on the routed
+``mahaleb_ccd.lef``            abstract with signal pins, supply pins and  ``write_abstract_lef`` on the ECO
                                obstructions                                database
-``mahaleb_ccd.v``              netlist without supplies and fill cells     ``write_verilog`` on the routed database
+``mahaleb_ccd.v``              netlist without supplies and fill cells     ``write_verilog`` on the ECO database
 ``mahaleb_ccd_func.sdc``       functional constraints                      ``write_sdc`` after reading them, with SS
                                                                            and FF loaded
 ``mahaleb_ccd_shift.sdc``      scan shift constraints                      as above
@@ -128,7 +341,7 @@ file                           contents                                    produ
                                                                            without ``set_driving_cell``
 ``mahaleb_ccd_<corner>.spef``  parasitics                                  ``extract_parasitics`` with the kit's RC
                                                                            rules
-``mahaleb_ccd_pins.csv``       pin order                                   pin shapes of the routed database
+``mahaleb_ccd_pins.csv``       pin order                                   pin shapes of the ECO database
 =============================  ==========================================  ==========================================
 
 ======  ======  ===========  ============================
@@ -146,18 +359,92 @@ that register. The driving cell is written without its library, so that a
 run at any corner can read the files. The timing models are written without
 the driving cell, because the model writer would add its delay to every arc.
 
-Note the following limits of the views:
+Checks of the views
+-------------------
 
-* The SRAM macros are the kit's abstracts. They have no layout, so their
-  cells are empty in the GDS, and their only Liberty is a typical view, which
-  serves all three corners with twice the derate of the cells. Timing through
-  the macros, inside the models too, rests on that Liberty.
-* Power and IR-drop figures rest on the SRAM abstracts and are estimates.
-  The power analysis adds 1.5 mW for each macro to the power of its Liberty
-  view. Fed over its M9 pins, the block's own static drop is about 1.1% on
-  each rail, which the SoC's drop adds to.
+``make handoff`` runs the pin check and then ``abstract_check``,
+``sdc_check`` and ``lef_check``, each of which can also be made alone.
+
+==================  ================================================================
+check               result, run r15
+==================  ================================================================
+pins                481 ports in netlist, abstract and pin order file, no problem
+timing models       1,158 quantities within 2 ps at each corner, worst 0.72 ps (SS),
+                    0.55 ps (TT) and 0.20 ps (FF), with 40 untimed and the 2 reset
+                    exceptions
+constraints         worst setup and hold slack equal to 0.000 ps in both modes at
+                    SS and FF, worst setup 3.96 (func, SS) and hold 6.52 (FF)
+abstract            outline 257.634 by 198.18, 481 signal pins, 23 VDD and 24 VSS
+                    straps, keep-out obstructed on M1 to M4, no problem
+==================  ================================================================
+
+The check shows the following about the models. The clock pins carry the
+earliest and latest register arrival as clock tree path arcs, without
+derates, and the timer does not add them to the arcs, which count from the
+block's clock pin. The clock-to-output arcs are written without derates and
+the setup and hold arcs with them. The SoC must therefore apply the block's
+derates (0.95 early, 1.05 late on cells and nets) to the instance, or its
+clock-to-output times are 5% short. ``rst_n`` and ``presetn`` are bounded to
+one period of their clock by ``set_max_delay -ignore_clock_latency`` and have
+no hold check. The models carry these paths as setup arcs to ``clk`` and
+``pclk`` that count the clock insertion, so under the same bound they read
+the slack too large by about the insertion (177 ps and 54 ps at SS in run
+r15). Both are listed exceptions of the check, and the reset paths must be
+timed on the netlist. The models cover the functional mode. ``scan_en`` and
+``test_mode`` are held at 0 and have no arcs, and ``scan_in`` and
+``scan_out`` are timed as functional ports. Scan shift is timed on the
+netlist with ``mahaleb_ccd_shift.sdc``. ``apb_penable``,
+``apb_pwdata[31:16]``, ``scan_en`` and ``test_mode`` have no timed path in
+the functional mode.
+
+The model comparison has a tolerance of 2 ps, with both sides at 0 ps input
+transition and 10 fF load, where interpolation kept every quantity within
+0.72 ps in run r15. Clock reconvergence pessimism removal is off on both
+sides, since the register the port delays count from shares clock buffers
+with the port registers, and that credit is one no top level can have. It
+is at most the spread between the early and late arrival at that register,
+32 ps at SS in run r15.
+
+The constraints check fails on a line that sources a file, defines a
+procedure, calls the sign-off procedures or names an absolute path, and on
+any warning while the constraints are read on the hand-off netlist and SPEF.
+The constraints must give the worst setup and hold slack of the project
+constraints on the final database, in a session with SS and FF loaded
+together, to 0.01 ps.
+
+The abstract check compares the abstract with the routed DEF. It checks the
+outline, every pin of the pin order file with one shape on the same layer
+and place, no other signal pin, VDD and VSS on M9 alone with the DEF's
+straps, and the keep-out (the DEF's northeast placement blockage) covered by
+obstructions on each of M1 to M4.
+
+Not checked
+-----------
+
+* Scan shift has no timing model and is timed on the netlist alone, as are
+  the reset paths, which the models read too optimistically.
+* The models were compared with the netlist at one point of their tables
+  (0 ps input transition, 10 fF load), without clock reconvergence
+  pessimism removal, and the constraints check loads SS and FF only.
+* The block was not timed flat inside an SoC netlist. The model check uses
+  a wrapper that holds the block alone.
+* The SRAM macros have a typical Liberty view only, which serves all three
+  corners with twice the derate of the cells, and timing through them,
+  inside the models too, rests on that view. Their cells are empty in the
+  GDS, and DRC and LVS took them as black boxes with their LEF pins.
+* The kit has no LVS deck, so the sign-off traced the metal and vias of the
+  GDS to the cells' pins and extracted no device. No LVS was run against an
+  SoC netlist.
+* The kit has no antenna rules, so neither the block nor the SoC wiring at
+  its pins was checked for antenna effects.
+* The sign-off DRC deck ran on 104 of the 520 windows of the die, and did
+  not judge the markers of 15 rules that the kit's own cells break too.
 * The kit's extraction rules hold one process model, so the three SPEF files
   carry the same parasitics, equal to rounding.
-* The timing models cover the functional mode only. They leave out
-  exceptions written with ``-to`` or ``-through``, which in the functional
-  constraints are the bounds between ``clk`` and ``pclk``.
+* Power leaves out glitches, since the activity comes from a run without
+  cell delays, and the drop is static only.
+* Equivalence of the routed netlist to the RTL was checked in the
+  functional mode only and without ``scan_out``. In the sign-off's own
+  comparison 2,044 of 47,593 compare points rest on random cycles.
+* The crossings check did not search the shift mode, and lists the
+  test-mode bypass of ``rst_n`` without verifying it.
