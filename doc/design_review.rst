@@ -116,9 +116,9 @@ H6    minor     ``scan_en`` is constant in both modes, so    The clock report ti
 Status
 ------
 
-Every bench run named above passes on the RTL (sign-off bench check, 12 runs)
-and on the synthesized and routed netlists from three random starts and from
-all ones (gate-level check, run r13). In S1 the
+Every bench run named above passes on the RTL (sign-off bench check) and on
+the synthesized and routed netlists from three random starts and from all
+ones (gate-level check, runs r13 and r17). In S1 the
 reference chip has no texture along the pixel axis, so three shifts tie at
 the top score; the first of them lies on the search edge and the knot falls
 back to the prior, (0, 0), where raw sums gave a valid +1.17 pixels. The
@@ -133,3 +133,13 @@ SRAM clock pins arrived up to 47.6 ps after the mean register arrival at SS,
 since a BUFx4 drives the 25 fF pin in about 70 ps. With BUFx12f leaves the
 worst SRAM pin lies 14.8 ps and the worst port register 11.8 ps from the mean
 (run r10).
+
+H1 to H6 are covered on the layout of run r15 and its sign-off, run r17. The
+floorplan check passes on the floorplan, placed and routed DEF (61.50% at
+the floorplan in the fixed outline), and the die area goal at 51,058 um2.
+The list of open items is empty. The equivalence check proves the routed
+netlist with X values free in 25 s and refuses the copy that reads the bank
+past its end. The RTL checks stay quiet from random start 1 through reset
+and catch both planted faults. The worst path groups are in the run record
+of r14 to r17, and scan_en reaches all 14,517 scan enable pins with 5,024 ps
+of slack at SS.
