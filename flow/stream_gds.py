@@ -57,5 +57,8 @@ for index in merged.layer_indexes():
     top_cell.shapes(drawn).insert(shapes)
 print(f"stream: {copied} pin shapes copied to the drawn layers")
 
-merged.write(out_file)
+# no date stamps in the library and structure headers, so that a rebuild writes the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 sys.exit(1 if errors else 0)
