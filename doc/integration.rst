@@ -11,6 +11,10 @@ Floorplan and Power grid.
 
 The figures below come from the layout of run r15, built from commit
 08d67ff, and from its whole sign-off, run r17, which ended SIGNOFF PASS.
+Release 1.0, commit 067dfe5, is that layout rebuilt from synthesis in clean
+clones (runs r19 and r21); its release run r20 ended SIGNOFF PASS with the
+same figures as r17. The GDS is written without date stamps, so the
+SHA-256 in the manifest repeats from one build to the next.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 

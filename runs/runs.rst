@@ -26,18 +26,24 @@ r14    new RTL, fixed outline    ee35b22      +1.3      0         +6.5    16    
 r15    ECO with SLVT recovery    08d67ff      +8.5      0         +6.5    16        0      92,081  13,928
 r16    whole sign-off of r15     08d67ff      +6.7      0         +6.4    -         0      92,850  13,962
 r17    whole sign-off, recorded  72159b1      +6.7      0         +6.4    -         0      92,850  13,962
+r18    release sign-off          48becc4      -         -         -       -         -      -       -
+r19    clean clone, sign-off     48becc4      +6.7      0         +6.4    -         0      92,850  13,962
+r20    release sign-off          067dfe5      +6.7      0         +6.4    -         0      92,850  13,962
+r21    clean clone, sign-off     067dfe5      +6.7      0         +6.4    -         0      92,850  13,962
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
 from the layout's cell area. In r10 and r12 the overflow counts edges one
 track over the derated capacity, all with free tracks.
 
-Sign-off rows (r07, r09, r11, r13, r16, r17) give the command's own slack
+Sign-off rows (r07, r09, r11, r13, r16 to r21) give the command's own slack
 over all corners and modes, its placed cell count and cell area. r14 ended
 at 28.99% SLVT, over the specification's cap of 28%; r15 ends at 27.00%.
 runs/signoff.csv holds the main figures of r17, written by the sign-off
-command with ``--record``.
+command with ``--record``; r19 and r20 gave the same figures. r18 ended
+SIGNOFF PASS, but its reports were lost with its build folder, so its row
+gives no figures. r19 and r21 are ``make signoff`` in clean clones.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
-r14_closure.rst.
+r14_closure.rst, r18_release.rst.

@@ -14,10 +14,16 @@ single-port shape is used nowhere.
 
 ## Targets and results
 
-This is release 1.0. Figures come from the whole sign-off run r17 on the
-layout of run r15 (commit 08d67ff, `runs/r14_closure.rst`), unless a row
-names another source. That run ended **SIGNOFF PASS** (28 checks passed, 6
-not applicable), and the project's own checks passed on the same layout.
+This is release 1.0, commit 067dfe5 (tag `v1.0`). Figures come from the
+release run r20 (`signoff run signoff/mahaleb_ccd.toml --release` on that
+commit), unless a row names another source. That run ended **SIGNOFF PASS**
+(29 checks passed, 5 not applicable, nothing open). The design and flow are
+those of run r15 (commit 08d67ff, `runs/r14_closure.rst`); the layout was
+rebuilt from synthesis in a clean clone (run r19), and its sign-off figures
+equal those that run r17 recorded in `runs/signoff.csv`. The project's own
+checks passed on the same layout, and `make signoff` in a clean clone of the
+release commit (run r21) rebuilt the final DEF, netlists, GDS and hand-off
+views byte for byte and ended as this README says (`runs/r18_release.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -33,7 +39,7 @@ not applicable), and the project's own checks passed on the same layout.
 | SRAM clock pins against the mean register arrival | 30 ps | 20.0 ps at SS (clock report) | met |
 | clock skew, insertion delay | reported | clk: 26.1 ps skew, 221 ps insertion at SS (sign-off); 71 ps over flops and clock gates, whose clock pins sit one level up the tree (clock report) | recorded |
 | scan_en at the scan enables, shift mode at SS | 10 ns | arrives at 5,108 ps, slack 5,024 ps (clock report) | met |
-| SLVT share of cells | 28% | 27.00% (flow figures, r15) | met |
+| SLVT share of cells | 28% | 27.00% (flow figures, r15, r19) | met |
 | outline | 1.3 : 1 less the NE keep-out, die area at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2, keep-out 64.4 by 66.1 um | met |
 | starting utilization | 62% | 61.51% at the floorplan in the fixed outline (band 60 to 64%) | met |
 | keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | met |
@@ -64,10 +70,10 @@ drop figure is pessimistic by that much.
 
 | criterion | evidence | run |
 |---|---|---|
-| withdrawn 256x64 shape absent from the netlist, the macro abstracts used and the GDS | the kit set-up check fails the build on any reference to it in the RTL, the synthesized and final netlists, the DEF, the macro list and the GDS (`tests/cases/withdrawn_shape.sh` shows it failing); the sign-off macros check lists only `fakeram7_128x64` and `fakeregfile_128x64` | r15 build, r17 |
-| sustained run measures both latencies and the tile rate at two lanes within bounds | bench workload: tile_cycles 1,064 (at most 1,100), window_latency_cycles 21 (at most 22), read_latency_cycles 1 (at most 1), as goals of the sign-off | r17 |
-| routed database shows the keep-out empty of cells, macros and routing below M5 | floorplan check on the routed DEF (`make check_routed`), and the LEF check, which finds M1 to M4 obstructed over all of it | r15 |
-| IR and power figures that rest on the SRAM abstracts marked as estimates | the targets table above, the specification's power grid section and `doc/integration.rst` | r17 |
+| withdrawn 256x64 shape absent from the netlist, the macro abstracts used and the GDS | the kit set-up check fails the build on any reference to it in the RTL, the synthesized and final netlists, the DEF, the macro list and the GDS (`tests/cases/withdrawn_shape.sh` shows it failing); the sign-off macros check lists only `fakeram7_128x64` and `fakeregfile_128x64` | r19 and r21 builds, r20 |
+| sustained run measures both latencies and the tile rate at two lanes within bounds | bench workload: tile_cycles 1,064 (at most 1,100), window_latency_cycles 21 (at most 22), read_latency_cycles 1 (at most 1), as goals of the sign-off | r20 |
+| routed database shows the keep-out empty of cells, macros and routing below M5 | floorplan check on the routed DEF (`make check_routed`), and the LEF check, which finds M1 to M4 obstructed over all of it | r15, r19 |
+| IR and power figures that rest on the SRAM abstracts marked as estimates | the targets table above, the specification's power grid section and `doc/integration.rst` | r20 |
 
 ## Layout of the repository
 
@@ -80,7 +86,7 @@ drop figure is pessimistic by that much.
 | `flow/` | kit set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | the project's own checks (floorplan rules, flow and clock figures, scan shift, reset X, RTL checks from a random start, pin order, hand-off views) |
 | `tools/` | the make include and synthesis script of the installed tools, with their versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | sign-off configuration and the locked limits; the list of open items (`signoff/pending`) when there is one |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that each project check is seen to fail on |
@@ -106,6 +112,10 @@ The test command, as `.ci/run` calls it:
 
     make ci
 
+In a clean clone with an empty build folder, `make ci` took 23 minutes
+(commit 48becc4, 8 steps passed) and `make signoff` 35 minutes (run r19), at
+the default four threads for the layout and eight cores for the sign-off.
+
 ## Closed and open items
 
 Closed in this release: the outline is a fixed setting of the floorplan and
@@ -114,8 +124,10 @@ routed netlist with X values free, after two reads in the correlator were
 made total; the RTL checks wait for the first reset (`make assert_test`);
 the SLVT share is held under its cap by recovery at the ECO; the worst paths
 (`make path_report`) and the scan_en arrival (clock report) are reported;
-and the hand-off views are checked against the layout (`make handoff`). The
-design review lists each finding with its check.
+the hand-off views are checked against the layout (`make handoff`); and the
+GDS stream is written without date stamps, so that a rebuild gives the same
+bytes and the manifest's SHA-256. The design review lists each finding with
+its check.
 
 The RTL was frozen at commit 03626b2 and changed once after, at commit
 ea39b00, for two findings of the design review. The list of open items
