@@ -26,3 +26,7 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 .PHONY: tools_present
 tools_present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# synthesis of an ECO patch module: $(1) folder, $(2) top, $(3) source, $(4) constraints
+synth_patch_run = PATCH_DIR=$(1) PATCH_TOP=$(2) PATCH_RTL=$(3) PATCH_SDC=$(4) LIB_LIST=$(KIT)/lib_ss.list \
+	$(SYNTH) tools/synth_patch.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
