@@ -131,6 +131,32 @@ The peak ``s* = (u*, v*)`` is the first maximum in the order ``u = -2 .. 2``
 (outer), ``v = -2 .. 2`` (inner), that is, a later shift replaces the peak
 only with a strictly greater score.
 
+Release 1.1 changes the rule for equal scores. A later shift replaces the
+peak when its score is strictly greater, or when the scores are equal and the
+later shift lies nearer the centre of the search. The distance of a shift is
+ranked by ``max(|u|, |v|)`` first and by ``|u| + |v|`` second, which gives
+six ranks:
+
+====  ======================================================================  ================================
+rank  shifts                                                                  ``max(|u|, |v|)``, ``|u| + |v|``
+====  ======================================================================  ================================
+0     (0, 0)                                                                  0, 0
+1     (-1, 0), (0, -1), (0, 1), (1, 0)                                        1, 1
+2     (-1, -1), (-1, 1), (1, -1), (1, 1)                                      1, 2
+3     (-2, 0), (0, -2), (0, 2), (2, 0)                                        2, 2
+4     (-2, -1), (-2, 1), (-1, -2), (-1, 2), (1, -2), (1, 2), (2, -1), (2, 1)  2, 3
+5     (-2, -2), (-2, 2), (2, -2), (2, 2)                                      2, 4
+====  ======================================================================  ================================
+
+Every inner shift (``|u| < 2`` and ``|v| < 2``) therefore ranks ahead of every
+edge shift. Among equal scores at the same rank, the first in shift order
+stays the peak, as in release 1.0. Where a chip has no texture along one axis,
+the peak then lies on that axis's centre (``v* = 0`` or ``u* = 0``), and its
+three refinement scores on that axis are equal, so ``D = 0``, ``delta = 0``
+and the knot holds the whole-pixel shift of the prior on that axis. The edge
+and score tests are unchanged. Ports, registers and latencies are the same in
+both releases.
+
 Sub-pixel refinement, done separately on each axis with the three scores
 ``zl, z0, zr`` at ``u* - 1, u*, u* + 1`` (respectively ``v*``):
 ``N = zl - zr``, ``D = zl - 2 z0 + zr`` and ``delta = -(128 N) / |D|``, with
