@@ -20,7 +20,7 @@ SHIFT_MODE_SDC = constraints/shift.sdc
 export KIT_DIR = $(KIT)
 export RESULTS = $(FLOW_DIR)
 
-.PHONY: all kit synth floorplan place cts route eco final layout_picture check_floorplan sim clean FORCE
+.PHONY: all kit synth floorplan place cts route eco final layout_picture pictures check_floorplan sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,8 +59,9 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 # floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(wildcard $(KIT)/*.lef) $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
-	$(call hash_inputs)
+# the LEF files are hashed as lef.list names them, once the kit set-up has written that list
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
+	$(call hash_inputs,$$(sha256sum $$(cat $(KIT)/lef.list)))
 
 $(FLOW_DIR)/floorplan.odb: export NETLIST = $(SYNTH_DIR)/synth.v
 $(FLOW_DIR)/floorplan.odb: export SDC = $(FUNC_SDC)
@@ -139,6 +140,15 @@ doc/layout.png: $(SYNTH_DIR)/final.def flow/picture.tcl
 		openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# floorplan and routed pictures at full width
+LAYOUT_PICTURE = klayout -zz -r flow/layout_pictures.py -rd lef_list=$(KIT)/lef.list
+
+pictures: doc/floorplan.png doc/routed.png
+
+doc/floorplan.png doc/routed.png: doc/%.png: $(SYNTH_DIR)/final.def flow/layout_pictures.py
+	$(LAYOUT_PICTURE) -rd picture=$* -rd def_file=$(SYNTH_DIR)/final.def -rd out_file=$@ > $(FLOW_DIR)/picture_$*.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/picture_$*.log; exit 1; }
+
 # floorplan rules on the routed layout, and the withdrawn shape in the final views
 check_routed: $(SYNTH_DIR)/final.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage placed $(SYNTH_DIR)/final.def
@@ -186,7 +196,8 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv
+# the function checks of the frozen release 1.0 RTL run in make signoff, and CI takes those of release 1.1
+CI_STEPS = ci_eco_function ci_flow ci_early ci_layout ci_eco_flow scan_test xprop_test assert_test equiv eco_equiv
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -210,12 +221,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off, the project's own checks and the hand-off views, outside CI
+# the whole sign-off of both releases, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff_eco eco_checks
 
 include tools/equiv.mk
 include flow/clocks.mk
@@ -225,3 +237,4 @@ include flow/abstract.mk
 
 # the hand-off views are held to the routed layout
 handoff: abstract_check sdc_check lef_check
+include flow/eco_tie.mk
