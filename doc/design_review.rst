@@ -101,7 +101,7 @@ H3    serious   The reference row by lag (lags 5 to 7) and   Rows past the end r
                 were read past their ends, so equivalence    free in the proof.                             ``tests/cases/rtl_read_past_end.py``
                 took an RTL X as don't-care and accepted                                                    is refused
                 any netlist value there.
-H4    minor     A run from random start 1 stopped at 355 ps  The checks of ``ccd_correlator`` and          ``make assert_test``: random
+H4    minor     A run from random start 1 stopped at 355 ps  The checks of ``ccd_correlator`` and           ``make assert_test``: random
                 on the correlator's divider check, before    ``ccd_stream_out`` wait for their domain's     start quiet, one planted fault
                 the reset reached it.                        first reset and rest while it is asserted.     caught in each module
 H5    minor     The run records named no worst path, with    ``make path_report`` lists the worst setup     run record r14
@@ -112,6 +112,70 @@ H6    minor     ``scan_en`` is constant in both modes, so    The clock report ti
                 scan flops and 25 clock gates.               flow check bars a negative slack or a pin
                                                              not reached.
 ====  ========  ===========================================  =============================================  ================================
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1, in which equal scores in the peak search go to the
+shift nearest the prior, landed as a functional ECO on the routed 1.0
+database, was read by a reviewer with no part in it. Rows E1 to E8 are its
+findings; L1 and L2 come from a reading of the 1.0 hand-off.
+
+====  ==================  ============================================  ============================================  ================================
+id    severity            failing case                                  fix                                           covered by
+====  ==================  ============================================  ============================================  ================================
+E1    serious             The bench had 12 runs, the most that sign-    The tie cases form one run, ``ties``, a tile  design and bench checks of
+                          off allows, so five new tie runs would fail   each; it takes the place of the third         ``mahaleb_ccd-eco1`` (12 runs,
+                          the design check.                             ``stalls`` seed.                              run r23)
+E2    serious             Two equal scores at the same rank keep the    The case (tile 0) guards the order and        ``ties`` on the 1.0 and 1.1 RTL
+                          first maximum under both rules, so that case  passes on both releases; the other cases are  (run r22)
+                          can never fail on the 1.0 RTL.                seen to fail on 1.0.
+E3    serious             The mutant draw comes from each expression's  Four planted faults damage the new compare    faults check (4 of 4, run r23);
+                          text, so the few new lines are seldom drawn,  in the built copy and must fail the bench;    ``make ci``
+                          and CI ran only the bench of the ECO.         CI runs coverage and mutants of
+                                                                        ``mahaleb_ccd-eco1``.
+E4    serious             On a routed database the router also moves    The changed nets are routed in a scratch      frozen check (clock_tree and
+                          neighbours and the clock trunks, so more      session from the DEF with every other net     placement unchanged, 202 nets
+                          than the touched nets move and the insertion  held as special wiring, then spliced into     rerouted); clock report before
+                          that the SoC balanced to can shift.           the patched DEF.                              and after (run r22)
+E5    serious (rejected)  A configuration of its own name was thought   None needed: the variant ``mahaleb_ccd-       lock check of ``mahaleb_ccd-
+                          to fail the lock check without a locked       eco1`` includes the locked limits file and    eco1`` (run r22)
+                          limits file of that name.                     passes the lock check.
+E6    minor               The build manifest lists the hand-off views,  ``eco/base.sha256`` holds the release's DEF   ``make eco_base`` in every ECO
+                          not the DEF, and is built, not committed, so  and GDS SHA-256, and the ECO starts only      build
+                          it can't prove the rebuilt base.              after ``sha256sum -c`` passes on them.
+E7    minor               With the distance ``|u| + |v|``, (-2, 0) and  Rank by ``max(|u|, |v|)`` first and ``|u| +   ``ties`` tile 5; fault
+                          (-1, -1) tie at 2, so an equal inner peak     |v|`` second, so that every inner shift       ``tie_edge_rank_by_sum``
+                          loses to an earlier edge shift and the knot   ranks ahead of every edge shift.
+                          still falls back.
+E8    minor               Sizing a start cell moves it in               The ECO resizes no start cell; only patch     frozen check: 0 cells moved, 0
+                          legalization, against the frozen placement.   cells are placed, with every other cell       resized
+                                                                        locked.
+L1    minor               The committed layout picture is 480 px wide   A floorplan picture (macro groups, halos,     ``doc/floorplan.png``,
+                          with the routing over everything, so macros,  keep-out, pin edges), the routed layout at    ``doc/routed.png``,
+                          halos, keep-out and pins can't be read.       2,400 px and a picture of the ECO with its    ``doc/eco.png`` (``make pictures
+                                                                        cells and rerouted nets.                      eco_picture``)
+L2    minor               The floorplan stage took the kit's LEF files  The stage hashes the files that ``lef.list``  clean-clone ``make signoff``
+                          by a wildcard that make expanded before the   names, after the kit set-up.                  (run r25): each stage runs once
+                          kit set-up wrote them, so a clean build
+                          hashed them only on its second pass and ran
+                          the floorplan twice.
+====  ==================  ============================================  ============================================  ================================
+
+The ``ties`` run fails on the 1.0 RTL at tiles 1 to 6, each failure naming
+its tile, and passes on 1.1; tile 0, the equal-rank case, passes on both, as
+E2 says it must. The reference model's rank function was written by someone
+who had read the RTL change once before the specification, so the two share
+its form; the table of ranks in the specification and the hand-worked ties of
+each tile are the independent check. The bright-column tile of ``errors``
+relied on the old rule (its edge peak fell back to the prior) and now expects
+the 1.1 knot, (0, -128).
+
+The release 1.0 netlist against the release 1.1 RTL is not proved by the
+equivalence job, but neither is a counterexample found: the job ends with no
+answer after about 13 minutes, with 27 compare points of the peak registers
+undecided (``tests/cases/equiv_release_1_0.sh``). The difference itself is
+shown by the ``ties`` run on the 1.0 RTL.
 
 Status
 ------

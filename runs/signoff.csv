@@ -15,3 +15,19 @@ mahaleb_ccd,setup_slack_ns,0.006746
 mahaleb_ccd,synth_cells,80470
 mahaleb_ccd,timed_endpoints,64540
 mahaleb_ccd,wire_length_um,641266
+mahaleb_ccd-eco1,bench_read_latency_cycles,1
+mahaleb_ccd-eco1,bench_tile_cycles,1064
+mahaleb_ccd-eco1,bench_window_latency_cycles,21
+mahaleb_ccd-eco1,cell_area_um2,13972.9
+mahaleb_ccd-eco1,core_area_um2,50078
+mahaleb_ccd-eco1,die_area_um2,51057.9
+mahaleb_ccd-eco1,excepted_endpoints,1456
+mahaleb_ccd-eco1,exceptions,15
+mahaleb_ccd-eco1,hold_slack_ns,0.006423
+mahaleb_ccd-eco1,max_delays_ns,15.709
+mahaleb_ccd-eco1,period_ns,0.709
+mahaleb_ccd-eco1,power_mw,352.2
+mahaleb_ccd-eco1,setup_slack_ns,0.0071
+mahaleb_ccd-eco1,synth_cells,82342
+mahaleb_ccd-eco1,timed_endpoints,64540
+mahaleb_ccd-eco1,wire_length_um,641801
