@@ -15,6 +15,9 @@ Release 1.0, commit 067dfe5, is that layout rebuilt from synthesis in clean
 clones (runs r19 and r21); its release run r20 ended SIGNOFF PASS with the
 same figures as r17. The GDS is written without date stamps, so the
 SHA-256 in the manifest repeats from one build to the next.
+Release 1.1, commit a64493a, changes the peak search by a functional ECO
+on that layout; the section Changes from release 1.0 gives what changed for
+the SoC.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 
@@ -452,3 +455,65 @@ Not checked
   comparison 2,044 of 47,593 compare points rest on random cycles.
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes one rule of the correlator: equal scores in the peak
+search go to the shift nearest the centre of the search, ranked by
+``max(|u|, |v|)`` and then ``|u| + |v|``, where release 1.0 kept the first in
+shift order (Mahaleb-CCD specification, section Correlator). A chip without
+texture along one axis now gives a valid knot with a whole-pixel offset on
+that axis, where release 1.0 fell back to the prior. Ports, registers,
+latencies and throughput are unchanged, and so is every other knot.
+
+The change is a functional ECO on the routed release 1.0 database (Mahaleb-CCD
+specification, section Release 1.1 ECO): 98 cells added in free sites, no
+cell moved, resized or removed but fill, and 205 nets routed again, the 146
+whose pins changed and 59 whose low wires lay over new cells (202 by the
+sign-off's count, which leaves out nets without wires). The clock tree and
+its wires are those of release 1.0. The figures come from the ECO's layout
+(run r22) and its sign-off (run r24, ``mahaleb_ccd-eco1``).
+
+==============================  ===========================================================
+view                            change from release 1.0
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``        none, byte for byte
+``mahaleb_ccd.lef``             every pin the same; obstructions differ over the ECO area
+                                (about 100 rectangles on each of M3 to M6, fewer on M2 and
+                                M7, and the implant layers under the new cells)
+``mahaleb_ccd_func.sdc``,       the same budgets; the register taken as the port budgets'
+``mahaleb_ccd_shift.sdc``       reference pin, the one nearest the mean clock arrival, is
+                                ``u_correlator.result_line_delta[0]`` in place of
+                                ``u_correlator.g_bank[6].word[42]``
+``mahaleb_ccd.v``               98 cells and their nets added
+``mahaleb_ccd.gds``,            the ECO area
+``mahaleb_ccd_<corner>.spef``
+``mahaleb_ccd_<corner>.lib``    written again; arcs within the figures below
+==============================  ===========================================================
+
+==============================  ======================  ======================
+figure                          release 1.0             release 1.1
+==============================  ======================  ======================
+setup slack, SS, func           +6.746 ps               +7.100 ps
+hold slack, FF, func            +6.423 ps               +6.423 ps
+setup slack, SS, shift          +6,538 ps               +6,538 ps
+clk insertion at SS, mean       218.4 ps                218.4 ps
+clk insertion at FF, mean       129.5 ps                129.6 ps
+clk skew at SS, FF (registers)  71.1, 43.3 ps           71.1, 43.3 ps
+clk latency, skew (sign-off)    220.55, 26.07 ps        220.58, 26.02 ps
+port register skew (sign-off)   12.56 ps                12.53 ps
+cell area                       13,961.7 um2            13,972.9 um2
+wire length                     641,266 um              641,801 um
+power (estimate)                352.17 mW               352.20 mW
+model against flat, SS, TT, FF  -0.72, +0.55, +0.20 ps  +0.72, -0.56, +0.20 ps
+==============================  ======================  ======================
+
+The worst setup path is the same in both releases, from ``s_new_tvalid`` to
+``u_stream_new.hold_data[115]``, and the 0.35 ps between them comes from the
+new reference register. The paths through the new cells
+have +54.8 ps of setup slack at SS and +96.1 ps of hold slack at FF in the
+flow's own timing. The block's die, outline, supplies, pins and macro places
+are those of release 1.0, so an SoC floorplan and grid made for release 1.0
+take release 1.1 unchanged; the timing views and SPEF should be read again.
+

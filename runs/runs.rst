@@ -30,6 +30,11 @@ r18    release sign-off          48becc4      -         -         -       -     
 r19    clean clone, sign-off     48becc4      +6.7      0         +6.4    -         0      92,850  13,962
 r20    release sign-off          067dfe5      +6.7      0         +6.4    -         0      92,850  13,962
 r21    clean clone, sign-off     067dfe5      +6.7      0         +6.4    -         0      92,850  13,962
+r22    1.1 ECO on r21            556ab4e      +8.2      0         +6.5    -         0      92,177  13,939
+r23    sign-off of r22           2f81b46      +7.1      0         +6.4    -         0      92,948  13,973
+r24    sign-off, recorded        2f81b46      +7.1      0         +6.4    -         0      92,948  13,973
+r25    clean clone, sign-off     a64493a      +7.1      0         +6.4    -         0      92,948  13,973
+r26    1.1 release sign-off      a64493a      +7.1      0         +6.4    -         0      92,948  13,973
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -44,6 +49,11 @@ command with ``--record``; r19 and r20 gave the same figures. r18 ended
 SIGNOFF PASS, but its reports were lost with its build folder, so its row
 gives no figures. r19 and r21 are ``make signoff`` in clean clones.
 
+Rows r22 to r26 are release 1.1, the ECO configuration ``mahaleb_ccd-eco1``;
+r22 gives the flow's own figures of the ECO stage, and the later rows the
+sign-off's. ``runs/signoff.csv`` holds the figures of r24 for that
+configuration beside those of r17.
+
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
-r14_closure.rst, r18_release.rst.
+r14_closure.rst, r18_release.rst, r22_eco.rst.

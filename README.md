@@ -12,49 +12,61 @@ single-port shape is used nowhere.
 
 ![layout](doc/layout.png)
 
+Full-width pictures: the floorplan with its macro groups, halos, keep-out
+and pin edges (`doc/floorplan.png`), the routed layout (`doc/routed.png`) and
+the release 1.1 ECO with its cells and rerouted nets (`doc/eco.png`).
+
+## Releases
+
+| release | commit | tag | what | sign-off |
+|---|---|---|---|---|
+| 1.1 | a64493a | `v1.1` | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
+| 1.0 | 067dfe5 | `v1.0` | first release | release run r20 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS |
+
+Release 1.1 keeps the outline, pins, pin order, placement, abstract pins and
+clock tree of release 1.0: 98 cells were added in free sites and 205 nets
+routed again, and no cell moved (`doc/eco.png`, `runs/r22_eco.rst`). Its
+figures below come from the release run r26 (`signoff run
+signoff/mahaleb_ccd_eco.toml --release` on commit a64493a, in the clean
+clone of run r25), and those of release 1.0 from its release run r20. The
+documents and records after commit a64493a change no built file. `make signoff` in a clean clone of commit a64493a (run r25)
+rebuilt release 1.0 with the release's SHA-256, applied the ECO, and ended
+SIGNOFF PASS for both configurations, with every project check passing on
+both layouts.
+
 ## Targets and results
 
-This is release 1.0, commit 067dfe5 (tag `v1.0`). Figures come from the
-release run r20 (`signoff run signoff/mahaleb_ccd.toml --release` on that
-commit), unless a row names another source. That run ended **SIGNOFF PASS**
-(29 checks passed, 5 not applicable, nothing open). The design and flow are
-those of run r15 (commit 08d67ff, `runs/r14_closure.rst`); the layout was
-rebuilt from synthesis in a clean clone (run r19), and its sign-off figures
-equal those that run r17 recorded in `runs/signoff.csv`. The project's own
-checks passed on the same layout, and `make signoff` in a clean clone of the
-release commit (run r21) rebuilt the final DEF, netlists, GDS and hand-off
-views byte for byte and ended as this README says (`runs/r18_release.rst`).
-
-| target | limit | measured | status |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +6.7 ps over SS, TT, FF, func and shift | met |
-| hold, 8 ps uncertainty, SS to FF | 0 ps | hold slack +6.4 ps | met |
-| APB clock, scan shift | 5 ns, 10 ns | included in the slack above | met |
-| port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | met |
-| slew, capacitance | Liberty limits | electrical check passes | met |
-| tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | met |
-| window_latency_cycles | 22 | 21 (bench workload) | met |
-| read_latency_cycles | 1 | 1 (bench workload) | met |
-| port registers against the mean clock arrival | 30 ps | 12.6 ps (sign-off), 13.5 ps (clock report) | met |
-| SRAM clock pins against the mean register arrival | 30 ps | 20.0 ps at SS (clock report) | met |
-| clock skew, insertion delay | reported | clk: 26.1 ps skew, 221 ps insertion at SS (sign-off); 71 ps over flops and clock gates, whose clock pins sit one level up the tree (clock report) | recorded |
-| scan_en at the scan enables, shift mode at SS | 10 ns | arrives at 5,108 ps, slack 5,024 ps (clock report) | met |
-| SLVT share of cells | 28% | 27.00% (flow figures, r15, r19) | met |
-| outline | 1.3 : 1 less the NE keep-out, die area at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2, keep-out 64.4 by 66.1 um | met |
-| starting utilization | 62% | 61.51% at the floorplan in the fixed outline (band 60 to 64%) | met |
-| keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | met |
-| signal layers | M1 to M7 | routing check passes with top layer M7 | met |
-| withdrawn 256x64 shape | absent | kit set-up check on RTL, netlists, DEF, macro list and GDS | met |
-| router DRC, opens, shorts | 0 | 0 | met |
-| DRC and LVS (flow deck, pin trace) | clean | drc and lvs pass | met |
-| static IR drop per rail | 3% | 1.35% VDD, 1.13% VSS (estimate on SRAM abstracts) | met |
-| power (workload) | none | 352 mW, 279 mW of it from the macro views (estimate) | recorded |
-| cells | about 76,000 | 80,470 synthesized, 92,850 placed | recorded |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | met |
-| mutants | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | met |
-| gate-level runs | all pass | 24 of 24 | met |
-| equivalence, routed netlist against RTL | proved | proved with X values free (equivalence check), and the sign-off rtl check | met |
-| timing models against the flat layout | 2 ps | worst -0.72 ps (SS), +0.55 ps (TT), +0.20 ps (FF) | met |
+| target | limit | release 1.0 | release 1.1 | status |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +6.7 ps over SS, TT, FF, func and shift | +7.1 ps | met |
+| hold, 8 ps uncertainty, SS to FF | 0 ps | hold slack +6.4 ps | +6.4 ps | met |
+| APB clock, scan shift | 5 ns, 10 ns | included in the slack above | the same | met |
+| port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | the same | met |
+| slew, capacitance | Liberty limits | electrical check passes | the same | met |
+| tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | 1,064 | met |
+| window_latency_cycles | 22 | 21 (bench workload) | 21 | met |
+| read_latency_cycles | 1 | 1 (bench workload) | 1 | met |
+| port registers against the mean clock arrival | 30 ps | 12.6 ps (sign-off), 13.5 ps (clock report) | 12.5 ps, 13.4 ps | met |
+| SRAM clock pins against the mean register arrival | 30 ps | 20.0 ps at SS (clock report) | 20.0 ps | met |
+| clock skew, insertion delay | reported | clk: 26.1 ps skew, 221 ps insertion at SS (sign-off); 71 ps over flops and clock gates, whose clock pins sit one level up the tree (clock report) | 26.0 ps, 221 ps; 71 ps | recorded |
+| scan_en at the scan enables, shift mode at SS | 10 ns | arrives at 5,108 ps, slack 5,024 ps (clock report) | 5,109 ps, 5,022 ps | met |
+| SLVT share of cells | 28% | 27.00% (flow figures, r15, r19) | 27.04% (r22) | met |
+| outline | 1.3 : 1 less the NE keep-out, die area at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2, keep-out 64.4 by 66.1 um | the same (frozen check) | met |
+| starting utilization | 62% | 61.51% at the floorplan in the fixed outline (band 60 to 64%) | the same floorplan | met |
+| keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | the same check | met |
+| signal layers | M1 to M7 | routing check passes with top layer M7 | the same | met |
+| withdrawn 256x64 shape | absent | kit set-up check on RTL, netlists, DEF, macro list and GDS | the same | met |
+| router DRC, opens, shorts | 0 | 0 | 0 | met |
+| DRC and LVS (flow deck, pin trace) | clean | drc and lvs pass | the same | met |
+| static IR drop per rail | 3% | 1.35% VDD, 1.13% VSS (estimate on SRAM abstracts) | 1.35% VDD, 1.13% VSS (estimate) | met |
+| power (workload) | none | 352 mW, 279 mW of it from the macro views (estimate) | 352 mW (estimate) | recorded |
+| cells | about 76,000 | 80,470 synthesized, 92,850 placed | 82,342 resynthesized, 92,948 placed | recorded |
+| ECO: cells added, start cells moved | at most 200, 0 | - | 98, 0 (frozen check) | met |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3%, 98.5% | met |
+| mutants | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | the same | met |
+| gate-level runs | all pass | 24 of 24 | 24 of 24 | met |
+| equivalence, routed netlist against RTL | proved | proved with X values free (equivalence check), and the sign-off rtl check | proved against the 1.1 RTL (23 s) and its resynthesis | met |
+| timing models against the flat layout | 2 ps | worst -0.72 ps (SS), +0.55 ps (TT), +0.20 ps (FF) | +0.72, -0.56, +0.20 ps | met |
 
 Two figures are notes rather than targets. The requirements estimate about
 76,000 instances; the block has 80,470 synthesized and 92,850 placed cells,
@@ -79,14 +91,15 @@ drop figure is pessimistic by that much.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `mahaleb_ccd.sv` |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `mahaleb_ccd.sv` |
+| `eco/` | release 1.1: the RTL, model and bench patch, its design file, the patch module's constraints and the SHA-256 of the 1.0 base |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench; scan, reset X and random-start test benches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | kit set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | the project's own checks (floorplan rules, flow and clock figures, scan shift, reset X, RTL checks from a random start, pin order, hand-off views) |
 | `tools/` | the make include and synthesis script of the installed tools, with their versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration and the locked limits; the list of open items (`signoff/pending`) when there is one |
+| `signoff/` | sign-off configurations of both releases (`mahaleb_ccd.toml`, `mahaleb_ccd_eco.toml`) and the locked limits; the list of open items (`signoff/pending`) when there is one |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that each project check is seen to fail on |
@@ -105,42 +118,60 @@ does not contain.
 | `make final` | routed DEF, netlist and GDS in `build/mahaleb_ccd/` |
 | `make handoff` | GDS, LEF abstract, netlist, SDC of both modes, Liberty model and SPEF for SS, TT and FF, pin order and manifest in `build/handoff/`, then the checks of those views (`doc/integration.rst`) |
 | `make clock_report`, `make path_report` | clock figures and worst paths of the final layout |
-| `make signoff` | the whole sign-off, the project's checks and the hand-off views |
+| `make eco_tie` | release 1.1: the 1.0 layout checked against `eco/base.sha256`, the ECO, and its DEF, netlist and GDS in `build/eco/mahaleb_ccd/` |
+| `make eco_synth`, `make eco_checks` | synthesis of the 1.1 RTL; the project's checks and hand-off views (`build/eco/handoff/`) on the ECO layout |
+| `make pictures eco_picture` | `doc/floorplan.png`, `doc/routed.png` and `doc/eco.png` |
+| `make signoff` | the whole sign-off of both releases, the project's checks and the hand-off views of both |
 | `make ci` | the checks of every landing |
 
 The test command, as `.ci/run` calls it:
 
     make ci
 
-In a clean clone with an empty build folder, `make ci` took 23 minutes
-(commit 48becc4, 8 steps passed) and `make signoff` 35 minutes (run r19), at
-the default four threads for the layout and eight cores for the sign-off.
+Release 1.0 is built by `make final` (and its views by `make handoff`);
+release 1.1 by `make eco_tie` (and `make eco_checks`), which builds release
+1.0 first. CI runs the function checks of the release 1.1 configuration
+(lock, design, bench, coverage, mutants), the flow of release 1.0 and the
+ECO, and both equivalence checks; the function checks of the release 1.0
+RTL run in `make signoff`. In a clean clone with an empty build folder,
+`make ci` took 20 minutes (commit a64493a, 10 steps passed) and `make
+signoff` 67 minutes (run r25), at the default four threads for the layout
+and eight cores for the sign-off.
 
 ## Closed and open items
 
-Closed in this release: the outline is a fixed setting of the floorplan and
-the die area a goal of the locked limits; the equivalence check proves the
-routed netlist with X values free, after two reads in the correlator were
-made total; the RTL checks wait for the first reset (`make assert_test`);
-the SLVT share is held under its cap by recovery at the ECO; the worst paths
-(`make path_report`) and the scan_en arrival (clock report) are reported;
-the hand-off views are checked against the layout (`make handoff`); and the
-GDS stream is written without date stamps, so that a rebuild gives the same
-bytes and the manifest's SHA-256. The design review lists each finding with
-its check.
+Closed in release 1.1: the tie rule, its specification, reference model and
+`ties` run, which fails on the 1.0 RTL and passes on 1.1; the ECO as one
+scripted stage with the frozen check passing; equivalence of the ECO netlist
+to the 1.1 RTL; the floorplan, routed and ECO pictures; and the floorplan
+stage's hash of the LEF files, so that a clean build runs each stage once.
+The design review lists each finding of the release 1.1 plan with its check.
+Closed in release 1.0: the fixed outline, the equivalence proof with X
+values free, the RTL checks from a random start, SLVT recovery, the worst
+path and scan_en reports, the hand-off checks and the GDS without date
+stamps.
 
-The RTL was frozen at commit 03626b2 and changed once after, at commit
-ea39b00, for two findings of the design review. The list of open items
-(`signoff/pending`) is empty. What remains unchecked or estimated:
+The list of open items (`signoff/pending`) is empty for both
+configurations. What remains unchecked or estimated:
 
 - The crossings check passes with the reset pins' test-mode bypass listed as
   "other", which the check does not verify. The equivalence and rtl checks
   compare the functional mode only (scan_en and test_mode at 0), and the rtl
-  check covers 2,044 of 47,593 compare points with random cycles, not by proof.
+  check covers about 2,044 of 47,593 compare points with random cycles, not
+  by proof.
+- The release 1.0 netlist against the release 1.1 RTL is not proved equal,
+  but the equivalence job gives no answer rather than a counterexample (27
+  compare points undecided after 13 minutes); the `ties` run shows the
+  difference.
+- The reference model's rank function was written after one reading of the
+  RTL change, so it shares the RTL's form; the specification's table of
+  ranks and the hand-worked ties of each tile are the independent check.
+- Mutants 5 and 20 of the sequencer survive in release 1.1 (5 and 19 in
+  1.0), within the bars.
 - The SRAM macros are the kit's abstracts with typical-only timing views, so
   timing through them, power and IR drop are estimates, and their cells are
   empty in the GDS.
 - The timing models cover the functional mode only, and read the reset pins'
   slack too large by about the clock insertion (listed exceptions of the
   model check); `doc/integration.rst` gives what else the hand-off was not
-  checked for.
+  checked for, and what changed from release 1.0.
