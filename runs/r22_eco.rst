@@ -135,4 +135,15 @@ HOME, ended ``10 passed, 0 failed`` in 20 minutes 7 seconds.
 Release run (r26)
 -----------------
 
-RESULT_R26
+``signoff run signoff/mahaleb_ccd_eco.toml --release`` on commit a64493a, in
+the clean clone of r25 with its build, ended in 22 minutes 17 seconds:
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mahaleb_ccd-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Its figures equal those of r24. The lock check had nothing to compare in the
+clone, since the locked copy is not beside it; in the project tree ``signoff
+lock`` passed, as did the lock check of runs r23 and r24.
