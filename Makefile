@@ -196,8 +196,7 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-# the function checks of the frozen release 1.0 RTL run in make signoff, and CI takes those of release 1.1
-CI_STEPS = ci_eco_function ci_flow ci_early ci_layout ci_eco_flow scan_test xprop_test assert_test equiv eco_equiv
+CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -221,13 +220,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of both releases, the project's own checks and the hand-off views, outside CI
+# the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff_eco eco_checks
 
 include tools/equiv.mk
 include flow/clocks.mk
@@ -237,4 +235,3 @@ include flow/abstract.mk
 
 # the hand-off views are held to the routed layout
 handoff: abstract_check sdc_check lef_check
-include flow/eco_tie.mk

@@ -67,7 +67,7 @@
       "+test=apb",
       "+test=swath",
       "+test=first_tiles",
-      "+test=stalls +seed=3",
+      "+test=ties",
       "+test=swath +seed=2"
     ]
   },

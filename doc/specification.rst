@@ -14,11 +14,14 @@ The sizing parameter ``LANES`` is the number of coherence pixels produced per
 cycle. The design is built at ``LANES = 2``, which is the only value it
 supports (see Sizing).
 
-The RTL is frozen. A later change needs a reason from a report, a review or
-a failing test. One change followed the review of the signed-off layout: two
-array reads in the correlator now give a defined value for every index, and
-the RTL checks wait for the first reset (design review, section Review of
-the signed-off layout).
+A change to the RTL needs a reason from a report, a review or a failing
+test. One change followed the review of the signed-off layout: two array
+reads in the correlator now give a defined value for every index, and the
+RTL checks wait for the first reset (design review, section Review of the
+signed-off layout). Release 1.1 set the order of equal scores in the peak
+search (section Correlator). Release 1.2 gates the clock of every
+single-port macro and of the lightly loaded register groups, with the same
+function, outline and pins (section Power).
 
 Ports, registers and the order of colliding requests are specified in the
 interface specification. This document gives the function, the number
@@ -123,19 +126,13 @@ meaning a correlation of 1. A zero ``Dn(s)`` or ``Dr`` gives a score of 0.
 
 Raw sums of products would pick a wrong peak next to bright pixels even for
 identical passes. The normalized score makes the peak follow the pattern and
-not the brightness. Where the reference chip has no texture along one axis,
-several shifts tie on that axis, the first of them lies on the search edge,
-and the knot falls back to the prior.
+not the brightness.
 
-The peak ``s* = (u*, v*)`` is the first maximum in the order ``u = -2 .. 2``
-(outer), ``v = -2 .. 2`` (inner), that is, a later shift replaces the peak
-only with a strictly greater score.
-
-Release 1.1 changes the rule for equal scores. A later shift replaces the
-peak when its score is strictly greater, or when the scores are equal and the
-later shift lies nearer the centre of the search. The distance of a shift is
-ranked by ``max(|u|, |v|)`` first and by ``|u| + |v|`` second, which gives
-six ranks:
+The peak ``s* = (u*, v*)`` is searched in the order ``u = -2 .. 2``
+(outer), ``v = -2 .. 2`` (inner). A later shift replaces the peak when its
+score is strictly greater, or when the scores are equal and the later shift
+lies nearer the centre of the search. The distance of a shift is ranked by
+``max(|u|, |v|)`` first and by ``|u| + |v|`` second, which gives six ranks:
 
 ====  ======================================================================  ================================
 rank  shifts                                                                  ``max(|u|, |v|)``, ``|u| + |v|``
@@ -150,12 +147,10 @@ rank  shifts                                                                  ``
 
 Every inner shift (``|u| < 2`` and ``|v| < 2``) therefore ranks ahead of every
 edge shift. Among equal scores at the same rank, the first in shift order
-stays the peak, as in release 1.0. Where a chip has no texture along one axis,
-the peak then lies on that axis's centre (``v* = 0`` or ``u* = 0``), and its
-three refinement scores on that axis are equal, so ``D = 0``, ``delta = 0``
-and the knot holds the whole-pixel shift of the prior on that axis. The edge
-and score tests are unchanged. Ports, registers and latencies are the same in
-both releases.
+stays the peak. Where a chip has no texture along one axis, the peak lies on
+that axis's centre (``v* = 0`` or ``u* = 0``), and its three refinement
+scores on that axis are equal, so ``D = 0``, ``delta = 0`` and the knot holds
+the whole-pixel shift of the prior on that axis.
 
 Sub-pixel refinement, done separately on each axis with the three scores
 ``zl, z0, zr`` at ``u* - 1, u*, u* + 1`` (respectively ``v*``):
@@ -631,58 +626,3 @@ Sizing
 need three word banks and a new beat packing. ``LANES = 1`` would need two
 pipeline stages fewer to meet the window latency. The first synthesized count
 decides between the plan and one lane, as recorded in the run records.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 is built as a functional ECO on the routed release 1.0 database,
-because the SoC has already placed the block. The outline, pins, abstract
-and clock tree stay as they are, the new cells go into free sites, and only
-the nets whose pins change are routed again. The release 1.0 RTL and flow
-build the base, and ``eco/base.sha256`` holds the SHA-256 of its final DEF
-and GDS, which every ECO build checks before it starts.
-
-The changed cone is the select of the peak registers, ``score_better``. In
-the routed 1.0 netlist it is the output of one OR2, whose inputs are the
-first-shift term (``score_index == 0``) and the compare ``score > peak_score``,
-and which drives 28 loads on the way to the peak and refinement registers.
-``flow/eco_cone.py`` finds that OR2 by simulation of the routed netlist from
-chosen register values, comparing every net against the terms of the rule,
-and refuses to go on unless exactly one OR2 carries the select and exactly
-one of its inputs the first-shift term. The patch takes over that input, so
-the select becomes ``first || tie || greater`` and the 28 loads keep their
-driver.
-
-The tie term ``score == peak_score && nearer`` is computed from register
-outputs, not from the score bits, because the score leaves its conditional
-negation at about 515 ps at SS, too late for another compare in the cycle.
-With ``g`` the normalizer's output and ``p`` the peak score, the score equals
-``p`` when ``score_negative`` is clear and ``{0, g} == p``, or when it is set
-and ``g + p`` is 0 modulo 2^17. The second holds exactly when every bit's half
-sum ``g[i] ^ p[i]`` equals the OR of the two bits below, ``g[i-1] | p[i-1]``
-(0 at bit 0), which is the carry of a sum that ends in zeros. The patch module
-(``ccd_peak_tie_patch``, written by ``flow/eco_cone.py``) states this in
-SystemVerilog and is synthesized alone for 200 ps from its inputs to its
-output (``eco/tie_patch.sdc``). Its 98 cells form four groups:
-
-=====  ============================================================================
-cells  function
-=====  ============================================================================
-56     bit compares of ``g`` and ``p`` for both signs (24 XOR and XNOR cells), the
-       OR terms of the carry, and the AND reduction of each sign's 17 results
-7      the final reduction and the choice by ``score_negative``
-34     the ranks of the scored shift and of the peak, and their compare
-1      the AO32 that forms ``first || (equal && nearer)``
-=====  ============================================================================
-
-Each cell starts at the mean place of the cells that drive its inputs and of
-those that its output drives, and the legalizer places the new cells with
-every other cell locked. The fill is then placed again, and the supplies are
-connected. Every net whose pins changed loses its wires, and so does every
-signal net with wiring on M1 or M2 over a new cell, since such a wire blocks
-the access to the new cell's pins. Those nets are routed in a session of
-their own, read from the DEF, in which every other net stands as special
-wiring with its drawn extent, so that the router can neither move it nor rip
-it up. Their wiring is then spliced into the patched DEF, and the GDS is
-streamed again. The frozen check of ``mahaleb_ccd-eco1`` holds the ports,
-pins, pin order, outline, placement and clock tree to the release 1.0 DEF.

@@ -656,7 +656,7 @@ module ccd_correlator
     end
   end
 
-  // peak search in shift order
+  // peak search in shift order, ties to the shift nearest the prior
   logic               score_valid;
   logic               score_negative;
   logic signed [16:0] score;
@@ -668,6 +668,9 @@ module ccd_correlator
   logic               score_first;
   logic               score_last;
   logic               score_better;
+  logic               score_tie;
+  logic [2:0]         score_rank;
+  logic [2:0]         peak_rank;
   logic signed [16:0] peak_score;
   logic [4:0]         peak_index;
   logic [2:0]         peak_lag;
@@ -677,12 +680,27 @@ module ccd_correlator
   logic [2:0]         best_lag;
   logic [2:0]         best_column;
 
+  // distance from the centre, ring max(|u|, |v|) first and then |u| + |v|, so that every inner shift
+  // ranks ahead of every edge shift
+  function automatic logic [2:0] shift_rank(input logic [2:0] lag, input logic [2:0] column);
+    logic [2:0] line_distance;
+    logic [2:0] pixel_distance;
+    logic       outer_ring;
+    line_distance = (lag > 3'd2) ? lag - 3'd2 : 3'd2 - lag;
+    pixel_distance = (column > 3'd2) ? column - 3'd2 : 3'd2 - column;
+    outer_ring = (line_distance == 3'd2) || (pixel_distance == 3'd2);
+    return line_distance + pixel_distance + {2'b00, outer_ring};
+  endfunction
+
   assign {score_negative, score_epoch, score_chip, score_index, score_lag, score_column} = norm_side[7];
   assign score = score_negative ? -$signed({1'b0, norm_out_g}) : $signed({1'b0, norm_out_g});
   assign score_valid = norm_out_valid && engine_run && (score_epoch == tile_epoch);
   assign score_first = (score_index == 5'd0);
   assign score_last = (score_index == 5'(SHIFTS - 1));
-  assign score_better = score_first || (score > peak_score);
+  assign score_rank = shift_rank(score_lag, score_column);
+  assign peak_rank = shift_rank(peak_lag, peak_column);
+  assign score_tie = (score == peak_score) && (score_rank < peak_rank);
+  assign score_better = score_first || (score > peak_score) || score_tie;
   assign best_score = score_better ? score : peak_score;
   assign best_index = score_better ? score_index : peak_index;
   assign best_lag = score_better ? score_lag : peak_lag;

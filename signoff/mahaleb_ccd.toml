@@ -79,3 +79,19 @@ reason = "no register has writable bits above bit 15"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts an access on select and tracks the setup and access phases itself, so that an access set up during its own reset release is still taken"
+
+[[fault]]
+patch = "tests/cases/tie_greater_equal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tie_no_rank.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tie_equal_rank_later.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tie_edge_rank_by_sum.patch"
+fails = "bench"

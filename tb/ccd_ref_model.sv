@@ -175,6 +175,17 @@ package ccd_ref_model;
     return int'(-(128 * numerator) / denominator);
   endfunction
 
+  // rank of a search shift. an edge shift takes one step past its |u| + |v|, so
+  // that every inner shift ranks ahead of it
+  function automatic int shift_rank(int u, int v);
+    int line_distance;
+    int pixel_distance;
+    line_distance = u < 0 ? -u : u;
+    pixel_distance = v < 0 ? -v : v;
+    if (line_distance < 2 && pixel_distance < 2) return line_distance + pixel_distance;
+    return line_distance + pixel_distance + 1;
+  endfunction
+
   function automatic int knot_line(knot_t knot);
     return int'($signed(knot[15:0]));
   endfunction
@@ -309,13 +320,14 @@ package ccd_ref_model;
             score[chip][u + 2][v + 2] = num >= 0 ? g : -g;
           end
 
-        // peak, first maximum wins
+        // peak, equal scores go to the shift nearer the centre
         best = score[chip][0][0];
         pu = -2;
         pv = -2;
         for (int u = -2; u <= 2; u++)
           for (int v = -2; v <= 2; v++)
-            if (score[chip][u + 2][v + 2] > best) begin
+            if (score[chip][u + 2][v + 2] > best ||
+                (score[chip][u + 2][v + 2] == best && shift_rank(u, v) < shift_rank(pu, pv))) begin
               best = score[chip][u + 2][v + 2];
               pu = u;
               pv = v;

@@ -13,26 +13,30 @@ single-port shape is used nowhere.
 ![layout](doc/layout.png)
 
 Full-width pictures: the floorplan with its macro groups, halos, keep-out
-and pin edges (`doc/floorplan.png`), the routed layout (`doc/routed.png`) and
-the release 1.1 ECO with its cells and rerouted nets (`doc/eco.png`).
+and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 ## Releases
 
-| release | commit | tag | what | sign-off |
-|---|---|---|---|---|
-| 1.1 | a64493a | `v1.1` | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
-| 1.0 | 067dfe5 | `v1.0` | first release | release run r20 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS |
+| release | commit | what | sign-off |
+|---|---|---|---|
+| 1.2 | in progress on main | clock gates on every single-port macro and on lightly loaded register groups, on a new layout with the outline, pins and macro placement of release 1.0 | not yet run |
+| 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
+| 1.0 | 067dfe5 | first release | release run r20 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS |
 
-Release 1.1 keeps the outline, pins, pin order, placement, abstract pins and
-clock tree of release 1.0: 98 cells were added in free sites and 205 nets
-routed again, and no cell moved (`doc/eco.png`, `runs/r22_eco.rst`). Its
-figures below come from the release run r26 (`signoff run
-signoff/mahaleb_ccd_eco.toml --release` on commit a64493a, in the clean
-clone of run r25), and those of release 1.0 from its release run r20. The
-documents and records after commit a64493a change no built file. `make signoff` in a clean clone of commit a64493a (run r25)
-rebuilt release 1.0 with the release's SHA-256, applied the ECO, and ended
-SIGNOFF PASS for both configurations, with every project check passing on
-both layouts.
+The repository holds no tags, so a release is named by its commit. Main
+carries the release 1.1 function in its RTL, reference model and testbench.
+An earlier release is rebuilt in a worktree of its commit, with its own
+build folder:
+
+    git worktree add ../mahaleb_ccd-1.1 a64493a
+    cd ../mahaleb_ccd-1.1 && make signoff
+
+At commit a64493a, `make signoff` rebuilds release 1.0 and applies the 1.1
+ECO to it, and signs off both (run r25, 67 minutes). At commit 067dfe5 it
+builds and signs off release 1.0 alone. The figures below come from the
+release run r26 (`signoff run signoff/mahaleb_ccd_eco.toml --release` on
+commit a64493a, in the clean clone of run r25), and those of release 1.0
+from its release run r20.
 
 ## Targets and results
 
@@ -91,15 +95,14 @@ drop figure is pessimistic by that much.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `mahaleb_ccd.sv` |
-| `eco/` | release 1.1: the RTL, model and bench patch, its design file, the patch module's constraints and the SHA-256 of the 1.0 base |
+| `rtl/` | SystemVerilog RTL, one module per file, top `mahaleb_ccd.sv` |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench; scan, reset X and random-start test benches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | kit set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | the project's own checks (floorplan rules, flow and clock figures, scan shift, reset X, RTL checks from a random start, pin order, hand-off views) |
 | `tools/` | the make include and synthesis script of the installed tools, with their versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of both releases (`mahaleb_ccd.toml`, `mahaleb_ccd_eco.toml`) and the locked limits; the list of open items (`signoff/pending`) when there is one |
+| `signoff/` | sign-off configuration (`mahaleb_ccd.toml`) and the locked limits; the list of open items (`signoff/pending`) when there is one |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that each project check is seen to fail on |
@@ -118,25 +121,18 @@ does not contain.
 | `make final` | routed DEF, netlist and GDS in `build/mahaleb_ccd/` |
 | `make handoff` | GDS, LEF abstract, netlist, SDC of both modes, Liberty model and SPEF for SS, TT and FF, pin order and manifest in `build/handoff/`, then the checks of those views (`doc/integration.rst`) |
 | `make clock_report`, `make path_report` | clock figures and worst paths of the final layout |
-| `make eco_tie` | release 1.1: the 1.0 layout checked against `eco/base.sha256`, the ECO, and its DEF, netlist and GDS in `build/eco/mahaleb_ccd/` |
-| `make eco_synth`, `make eco_checks` | synthesis of the 1.1 RTL; the project's checks and hand-off views (`build/eco/handoff/`) on the ECO layout |
-| `make pictures eco_picture` | `doc/floorplan.png`, `doc/routed.png` and `doc/eco.png` |
-| `make signoff` | the whole sign-off of both releases, the project's checks and the hand-off views of both |
+| `make pictures` | `doc/floorplan.png` and `doc/routed.png` |
+| `make signoff` | the whole sign-off, the project's checks and the hand-off views |
 | `make ci` | the checks of every landing |
 
 The test command, as `.ci/run` calls it:
 
     make ci
 
-Release 1.0 is built by `make final` (and its views by `make handoff`);
-release 1.1 by `make eco_tie` (and `make eco_checks`), which builds release
-1.0 first. CI runs the function checks of the release 1.1 configuration
-(lock, design, bench, coverage, mutants), the flow of release 1.0 and the
-ECO, and both equivalence checks; the function checks of the release 1.0
-RTL run in `make signoff`. In a clean clone with an empty build folder,
-`make ci` took 20 minutes (commit a64493a, 10 steps passed) and `make
-signoff` 67 minutes (run r25), at the default four threads for the layout
-and eight cores for the sign-off.
+CI runs the function checks (lock, design, bench, coverage, mutants), the
+flow to the final layout with its hand-off views, the early and layout
+checks of the sign-off, the scan, reset X and random-start tests, and the
+equivalence check.
 
 ## Closed and open items
 
