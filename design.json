@@ -5,6 +5,7 @@
     "rtl/ccd_sync.sv",
     "rtl/ccd_reset_sync.sv",
     "rtl/ccd_clock_gate.sv",
+    "rtl/ccd_macro_clock_gate.sv",
     "rtl/ccd_sram_sp.sv",
     "rtl/ccd_sram_2p.sv",
     "rtl/ccd_tile_buffer.sv",

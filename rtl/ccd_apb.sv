@@ -5,6 +5,7 @@ module ccd_apb
   input  logic                  prst,
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic [11:0]           apb_paddr,
   input  logic                  apb_psel,
@@ -93,6 +94,13 @@ module ccd_apb
   logic                  core_busy;
   logic                  core_serving;
   logic [1:0]            core_wait;
+
+  logic                  config_load;
+  logic                  config_clk;
+  logic                  xfer_load;
+  logic                  xfer_clk;
+  logic                  hold_load;
+  logic                  hold_clk;
 
   // crossings
   ccd_sync #(.WIDTH(1)) u_sync_request (
@@ -249,13 +257,23 @@ module ccd_apb
   end
 
   // staged configuration and event enables
-  always_ff @(posedge pclk) begin
+  // the gate opens on presetn too, since the reset is synchronous and a closed gate would miss it
+  assign config_load = state == APB_IDLE && start && apb_pwrite;
+
+  ccd_clock_gate u_config_gate (
+    .clk     (pclk),
+    .enable  (prst || config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (prst) begin
       amp_shift_q <= AMP_SHIFT_RESET;
       score_min_q <= SCORE_MIN_RESET;
       tiles_per_row_q <= TILES_PER_ROW_RESET;
       event_enable_q <= '0;
-    end else if (state == APB_IDLE && start && apb_pwrite) begin
+    end else begin
       if (hit_amp_shift) begin
         amp_shift_q <= apb_pwdata[3:0];
       end
@@ -271,16 +289,24 @@ module ccd_apb
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (state == APB_IDLE && start && needs_core) begin
-      xfer_kind <= apb_pwrite ? (hit_commit ? CMD_COMMIT : CMD_CLEAR) : CMD_READ;
-      xfer_amp_shift <= amp_shift_q;
-      xfer_score_min <= score_min_q;
-      xfer_tiles_per_row <= tiles_per_row_q;
-      xfer_swath <= apb_pwdata[1];
-      xfer_clear <= apb_pwdata[EVENT_BITS-1:0];
-      xfer_address <= word;
-    end
+  // transfer registers
+  assign xfer_load = state == APB_IDLE && start && needs_core;
+
+  ccd_clock_gate u_xfer_gate (
+    .clk     (pclk),
+    .enable  (xfer_load),
+    .scan_en (scan_en),
+    .gclk    (xfer_clk)
+  );
+
+  always_ff @(posedge xfer_clk) begin
+    xfer_kind <= apb_pwrite ? (hit_commit ? CMD_COMMIT : CMD_CLEAR) : CMD_READ;
+    xfer_amp_shift <= amp_shift_q;
+    xfer_score_min <= score_min_q;
+    xfer_tiles_per_row <= tiles_per_row_q;
+    xfer_swath <= apb_pwdata[1];
+    xfer_clear <= apb_pwdata[EVENT_BITS-1:0];
+    xfer_address <= word;
   end
 
   always_ff @(posedge pclk) begin
@@ -316,10 +342,18 @@ module ccd_apb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_serving && cmd_done) begin
-      hold_q <= cmd_rdata;
-    end
+  // holding register, clocked on the core's answer
+  assign hold_load = core_serving && cmd_done;
+
+  ccd_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_q <= cmd_rdata;
   end
 
   assign cmd_kind = xfer_kind;

@@ -3,6 +3,7 @@ module ccd_sequencer
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   input  logic                     new_tile_start,
   input  logic                     new_tile_end,
@@ -179,6 +180,8 @@ module ccd_sequencer
   logic [1:0]  freeze_count;
   logic        freeze;
   logic        commit_apply;
+  logic        snap_clk;
+  logic        config_clk;
 
   // stream slots and pointers
   assign snapshot = (new_tile_start && !ref_started[new_parity]) || (ref_tile_start && !new_started[ref_parity]);
@@ -294,30 +297,52 @@ module ccd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      snap_amp_shift[snapshot_parity] <= cfg_amp_shift;
-      snap_score_min[snapshot_parity] <= cfg_score_min;
-      snap_row_parity[snapshot_parity] <= next_row_parity;
-      snap_column[snapshot_parity] <= next_column;
-      snap_previous[snapshot_parity] <= next_row_nonzero;
-      snap_left[snapshot_parity] <= (next_column != '0);
-    end
+  // tile snapshots, clocked once a tile
+  ccd_clock_gate u_snap_gate (
+    .clk     (clk),
+    .enable  (snapshot),
+    .scan_en (scan_en),
+    .gclk    (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_amp_shift[snapshot_parity] <= cfg_amp_shift;
+    snap_score_min[snapshot_parity] <= cfg_score_min;
+    snap_row_parity[snapshot_parity] <= next_row_parity;
+    snap_column[snapshot_parity] <= next_column;
+    snap_previous[snapshot_parity] <= next_row_nonzero;
+    snap_left[snapshot_parity] <= (next_column != '0);
   end
 
   // core configuration
-  always_ff @(posedge clk) begin
+  // the gate opens on rst_n too, since the reset is synchronous and a closed gate would miss it
+  ccd_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (rst || commit_apply),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       cfg_amp_shift <= AMP_SHIFT_RESET;
       cfg_score_min <= SCORE_MIN_RESET;
       cfg_last_column <= 6'(TILES_PER_ROW_RESET - 7'd1);
-      swath_pending <= 1'b0;
-      commit_waiting <= 1'b0;
-    end else if (commit_apply) begin
+    end else begin
       cfg_amp_shift <= cmd_amp_shift;
       cfg_score_min <= cmd_score_min;
       if (cmd_swath) begin
         cfg_last_column <= (cmd_tiles_per_row == '0 || cmd_tiles_per_row > 7'd64) ? 6'd63 : 6'(cmd_tiles_per_row - 7'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swath_pending <= 1'b0;
+      commit_waiting <= 1'b0;
+    end else if (commit_apply) begin
+      if (cmd_swath) begin
         swath_pending <= 1'b1;
       end
       commit_waiting <= 1'b1;

@@ -5,6 +5,7 @@ module ccd_stream_in
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic [127:0]       s_tdata,
   input  logic               s_tvalid,
@@ -55,6 +56,8 @@ module ccd_stream_in
   logic         in_fire;
   logic         head_free;
   logic         take;
+  logic         hold_clk;
+  logic         line_clk;
 
   logic [8:0]   beat_count;
   logic         first_beat;
@@ -101,11 +104,22 @@ module ccd_stream_in
       head_last <= hold_valid ? hold_last : s_tlast;
       head_user <= hold_valid ? hold_user : s_tuser;
     end
-    if (!head_free && in_fire) begin
-      hold_data <= s_tdata;
-      hold_last <= s_tlast;
-      hold_user <= s_tuser;
-    end
+  end
+
+  // skid register, clocked while the port is ready and the head is held
+  // the enable leaves out s_tvalid, which arrives late from the port, and a beat
+  // taken without it is never read, since hold_valid stays clear
+  ccd_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (ready_q && !head_free),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= s_tdata;
+    hold_last <= s_tlast;
+    hold_user <= s_tuser;
   end
 
   // beat counting and tile framing
@@ -148,7 +162,15 @@ module ccd_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write line registers, clocked on a taken beat
+  ccd_clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     wr_copy <= copy_q;
     wr_line <= beat_count[8:3];
     wr_beat <= beat_count[2:0];

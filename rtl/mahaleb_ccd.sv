@@ -193,6 +193,7 @@ module mahaleb_ccd
   ccd_stream_in #(.NEW_PASS(1'b1)) u_stream_new (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .s_tdata       (s_new_tdata),
     .s_tvalid      (s_new_tvalid),
     .s_tlast       (s_new_tlast),
@@ -223,6 +224,7 @@ module mahaleb_ccd
   ccd_stream_in #(.NEW_PASS(1'b0)) u_stream_ref (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .s_tdata       (s_ref_tdata),
     .s_tvalid      (s_ref_tvalid),
     .s_tlast       (s_ref_tlast),
@@ -331,6 +333,7 @@ module mahaleb_ccd
   ccd_sequencer u_sequencer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .new_tile_start    (new_tile_start),
     .new_tile_end      (new_tile_end),
     .new_tile_fault    (new_tile_fault),
@@ -502,6 +505,7 @@ module mahaleb_ccd
     .prst                (prst),
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .apb_paddr           (apb_paddr),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
