@@ -58,6 +58,7 @@ foreach name $clock_names {
 # are found by cell
 set gate_masters {}
 set srams {}
+set sram_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -70,6 +71,7 @@ foreach inst [$block getInsts] {
             }
             dict lappend sinks $clock,sram $pin
             lappend srams $iterm
+            lappend sram_pins $pin
         }
         continue
     }
@@ -89,8 +91,8 @@ if {![llength $srams]} {
     error "no SRAM clock pin in the layout"
 }
 
-# sram leaf buffers
-# a leaf must be a buffer whose output reaches the SRAM clock pin and nothing else
+# sram leaves
+# a leaf must be a buffer or a macro clock gate whose output reaches the SRAM clock pin and nothing else
 set shared_leaves {}
 set leaf_of {}
 foreach iterm $srams {
@@ -106,8 +108,8 @@ foreach iterm $srams {
         }
     }
     set leaf [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
-    set buffer [expr {$leaf ne "" && [get_property [get_cells $leaf] is_buffer]}]
-    if {!$buffer || $loads != 1} {
+    set own [expr {$leaf ne "" && ([get_property [get_cells $leaf] is_buffer] || [get_property [get_cells $leaf] is_clock_gate])}]
+    if {!$own || $loads != 1} {
         lappend shared_leaves [list $label [$net getName] $leaf $loads]
     }
     dict set leaf_of $label [expr {$leaf eq "" ? "-" : $leaf}]
@@ -200,6 +202,16 @@ foreach name $clock_names {
     }
 }
 dict set figures sram_shared_leaves [llength $shared_leaves]
+
+# slew at the sram clock pins, the largest at either corner and the smallest
+set slews {}
+foreach pin $sram_pins {
+    lappend slews [list [get_property $pin slew_max] [get_property $pin slew_min] [get_full_name $pin]]
+}
+set slew_high [lindex [lsort -real -index 0 $slews] end]
+set slew_low [lindex [lsort -real -index 1 $slews] 0]
+dict set figures sram_slew_max_ps [format %.1f [lindex $slew_high 0]]
+dict set figures sram_slew_min_ps [format %.1f [lindex $slew_low 1]]
 
 # scan enable in shift mode
 # scan_en is held constant in both modes, so no mode times its transition. The shift mode times it here
@@ -309,7 +321,10 @@ foreach label [lsort [dict keys $sram_rows]] {
         {*}[dict get $sram_rows $label slow] {*}[dict get $sram_rows $label fast]]
 }
 puts $file ""
-puts $file "SRAM clock pins without a leaf buffer of their own: [llength $shared_leaves]"
+puts $file [format "SRAM clock pin slew: largest %.1f ps at %s, smallest %.1f ps at %s" \
+    [lindex $slew_high 0] [lindex $slew_high 2] [lindex $slew_low 1] [lindex $slew_low 2]]
+puts $file ""
+puts $file "SRAM clock pins without a leaf of their own: [llength $shared_leaves]"
 foreach entry $shared_leaves {
     lassign $entry label net leaf loads
     puts $file "    $label net $net driver [expr {$leaf eq "" ? "none" : $leaf}] loads $loads"

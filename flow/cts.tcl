@@ -9,29 +9,55 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# sram clock pins off the tree
-# the tree builder gives macros a branch of their own that runs well ahead of the registers, so their clock
-# pins are taken off here and each is hung on a leaf buffer of its own once the register tree stands
+# sram clock pins and macro clock gates off the tree
+# the tree builder gives macros a branch of their own that runs well ahead of the registers, so each
+# two-port macro's clock pins and each single-port macro's clock gate are taken off here, and hung on the
+# register tree once it stands
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
 set sram_clocks {}
+set macro_gates {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set net [[$block findBTerm [get_full_name $source]] getNet]
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
-            lappend sram_clocks $iterm $net
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend sram_clocks $iterm $iterm $net
+                $iterm disconnect
+                continue
+            }
+            if {![is_clock_gate $inst] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set gated [[$inst findITerm GCLK] getNet]
+            set macro_pin ""
+            foreach load [$gated getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} {
+                    set macro_pin $load
+                }
+            }
+            if {$macro_pin eq ""} continue
+            if {[llength [$gated getITerms]] != 2} {
+                error "macro clock gate [$inst getName] drives [expr {[llength [$gated getITerms]] - 1}] pins"
+            }
+            $gated setSigType CLOCK
+            lappend sram_clocks $iterm $macro_pin $net
+            lappend macro_gates $inst
             $iterm disconnect
         }
     }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_clocks] / 3 - [llength $macro_gates]}] SRAM clock pins and [llength $macro_gates] macro clock gates taken off the tree"
 
 # trees for clk and pclk
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_options
 
-# sram leaf buffers
-# each SRAM clock pin gets a buffer beside it, fed from the net that feeds the nearest leaf buffer of the
-# register tree, so the macro is clocked at the level of the registers around it
+# sram leaf buffers and macro clock gates
+# each two-port SRAM clock pin gets a buffer beside it, and each single-port macro's gate is moved beside
+# its clock pin; either is fed from the net that feeds the nearest leaf buffer of the register tree, so
+# the macro is clocked at the level of the registers around it
 proc clock_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -52,8 +78,9 @@ proc clock_leaves {net} {
 
 set sram_leaf_master [$db findMaster $sram_clock_buffer]
 set index 0
-foreach {iterm root} $sram_clocks {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+set gates 0
+foreach {clock_pin macro_pin root} $sram_clocks {
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
     set nearest ""
     set best 0
     foreach leaf [clock_leaves $root] {
@@ -65,26 +92,33 @@ foreach {iterm root} $sram_clocks {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_leaf_master sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set box [[$iterm getInst] getBBox]
+    if {$clock_pin eq $macro_pin} {
+        set driver [odb::dbInst_create $block $sram_leaf_master sram_clock_buffer_$index]
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $feed
+        [$driver findITerm Y] connect $net
+        $macro_pin connect $net
+        incr index
+    } else {
+        set driver [$clock_pin getInst]
+        $clock_pin connect $feed
+        incr gates
+    }
+    set master [$driver getMaster]
+    set box [[$macro_pin getInst] getBBox]
     set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
     if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] - $gap - [$sram_leaf_master getWidth]}]
+        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
     } else {
         set x [expr {[$box xMax] + $gap}]
     }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    incr index
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
-puts "cts: $index SRAM leaf buffers added"
+puts "cts: $index SRAM leaf buffers added, $gates macro clock gates moved"
 write_stage cts_tree
 
 # timing against the tree

@@ -10,7 +10,10 @@ BARS = {
     "unrouted_nets": ("flow-unrouted", lambda value: value == 0, "unrouted nets"),
     "slvt_pct": ("flow-slvt", lambda value: value <= 28.0, "SLVT share of cells over 28%"),
     "limit_violations": ("flow-limits", lambda value: value == 0, "pins over the slew, capacitance or fanout limit"),
-    "sram_shared_leaves": ("clock-leaves", lambda value: value == 0, "SRAM clock pins without a leaf buffer of their own"),
+    "sram_shared_leaves": ("clock-leaves", lambda value: value == 0, "SRAM clock pins without a leaf buffer or gate of their own"),
+    # the range over which the macro views characterise their clock pins
+    "sram_slew_max_ps": ("clock-sram-slew", lambda value: value <= 227.0, "SRAM clock pin slew above the macro view's 227 ps"),
+    "sram_slew_min_ps": ("clock-sram-slew", lambda value: value >= 9.0, "SRAM clock pin slew below the macro view's 9 ps"),
 }
 
 # clock figures are named CLOCK_CORNER_KEY
@@ -100,6 +103,8 @@ def check_clocks(judge, clocks, corners):
         if srams == 0:
             judge.fail(f"no SRAM clock pins in corner {corner}")
     judge.bar("sram_shared_leaves", BARS["sram_shared_leaves"])
+    judge.bar("sram_slew_max_ps", BARS["sram_slew_max_ps"])
+    judge.bar("sram_slew_min_ps", BARS["sram_slew_min_ps"])
     check_scan_enable(judge)
 
 
