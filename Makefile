@@ -235,3 +235,18 @@ include flow/abstract.mk
 
 # the hand-off views are held to the routed layout
 handoff: abstract_check sdc_check lef_check
+
+# enable duty of every clock gate and macro in the workload run, and the power that it gives
+POWER_DIR = $(BUILD)/power
+
+.PHONY: duty_count
+duty_count:
+	python3 scripts/duty_count --rtl $(RTL_FILES) --out $(POWER_DIR)/duty \
+		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS) \
+		--liberty $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+# power by group, before and after, from two sign-off folders: make power_table POWER_BEFORE=FOLDER
+.PHONY: power_table
+power_table:
+	@test -n "$(POWER_BEFORE)" || { echo "power_table: set POWER_BEFORE to the earlier run's sign-off folder"; exit 1; }
+	python3 scripts/power_table.py --before $(POWER_BEFORE) --after $(BUILD)/signoff/$(TOP) --duty $(POWER_DIR)/duty/duty.tsv
