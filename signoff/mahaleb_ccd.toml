@@ -95,3 +95,31 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/tie_edge_rank_by_sum.patch"
 fails = "bench"
+
+[[goal]]
+figure = "power_mw"
+max = 270
+
+[[fault]]
+patch = "tests/cases/gate_arrival_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_pass_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_chip_store_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_grid_apb_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_apb_config_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_core_config_reset.patch"
+fails = "bench"
