@@ -38,6 +38,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# the RTL names the RVT gate, whose delay into the macro clock pin left the macro pins up to 38 ps behind
+# the registers at SS
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL
 
 # repair
 # the HB delay cells fall under the fractional drive bar, but hold repair at the SRAM inputs needs about

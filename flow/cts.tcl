@@ -79,18 +79,18 @@ proc clock_leaves {net} {
 set sram_leaf_master [$db findMaster $sram_clock_buffer]
 set index 0
 set gates 0
+set gate_feeds {}
+set gate_feed_choices 6
+set macro_gate_master [$db findMaster $macro_clock_gate]
 foreach {clock_pin macro_pin root} $sram_clocks {
     lassign [$macro_pin getAvgXY] found pin_x pin_y
-    set nearest ""
-    set best 0
+    set ranked {}
     foreach leaf [clock_leaves $root] {
         lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
     }
+    set ranked [lsort -integer -index 0 $ranked]
+    set nearest [lindex $ranked 0 1]
     set feed [[$nearest findITerm A] getNet]
     if {$clock_pin eq $macro_pin} {
         set driver [odb::dbInst_create $block $sram_leaf_master sram_clock_buffer_$index]
@@ -102,7 +102,9 @@ foreach {clock_pin macro_pin root} $sram_clocks {
         incr index
     } else {
         set driver [$clock_pin getInst]
+        $driver swapMaster $macro_gate_master
         $clock_pin connect $feed
+        dict set gate_feeds [$driver getName] [list $clock_pin $macro_pin $nearest [lmap entry [lrange $ranked 0 $gate_feed_choices-1] {lindex $entry 1}]]
         incr gates
     }
     set master [$driver getMaster]
@@ -116,6 +118,59 @@ foreach {clock_pin macro_pin root} $sram_clocks {
     $driver setLocation $x $pin_y
     $driver setPlacementStatus PLACED
 }
+
+# macro clock gate feeds
+# a macro gate adds about 20 ps more than the leaf buffer that it stands in for, which put some macro
+# clock pins over 30 ps behind the registers at SS, so each gate takes, among the feeds of its six nearest
+# leaves, the one that brings its macro pin nearest the mean arrival at the registers, sampled at one
+# register of each leaf
+proc pin_name {iterm} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc feed_arrival {leaf} {
+    return [clock_arrival [get_pins [$leaf getName]/A] slow]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_outputs {}
+foreach {clock_pin macro_pin root} $sram_clocks {
+    if {[[$clock_pin getInst] getName] in [dict keys $gate_feeds]} {
+        set clock_root $root
+        break
+    }
+}
+foreach leaf [clock_leaves $clock_root] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend leaf_outputs [clock_arrival [get_pins [pin_name $iterm]] slow]
+            break
+        }
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$leaf_outputs] / double([llength $leaf_outputs])}]
+set moved 0
+dict for {name entry} $gate_feeds {
+    lassign $entry clock_pin macro_pin nearest candidates
+    set gate_delay [expr {[clock_arrival [get_pins [pin_name $macro_pin]] slow] - [feed_arrival $nearest]}]
+    set chosen $nearest
+    set error ""
+    foreach leaf $candidates {
+        set offset [expr {abs([feed_arrival $leaf] + $gate_delay - $target)}]
+        if {$error eq "" || $offset < $error} {
+            set chosen $leaf
+            set error $offset
+        }
+    }
+    if {$chosen ne $nearest} {
+        $clock_pin disconnect
+        $clock_pin connect [[$chosen findITerm A] getNet]
+        incr moved
+    }
+}
+puts "cts: [format %.1f $target] ps mean register arrival at SS, $moved of $gates macro clock gates fed from another leaf"
+
 global_connect
 detailed_placement
 puts "cts: $index SRAM leaf buffers added, $gates macro clock gates moved"
