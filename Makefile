@@ -60,7 +60,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 # the LEF files are hashed as lef.list names them, once the kit set-up has written that list
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/pin_order.csv flow/common.tcl $(FUNC_SDC) $(KIT)/lef.list $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
 	$(call hash_inputs,$$(sha256sum $$(cat $(KIT)/lef.list)))
 
 $(FLOW_DIR)/floorplan.odb: export NETLIST = $(SYNTH_DIR)/synth.v

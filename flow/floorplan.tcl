@@ -275,15 +275,33 @@ foreach inst $placed {
 
 # pins
 # new pass on the north half of the west edge, reference on the south half, coherence on the east edge
-# below the keep-out, the rest on the south edge with the clocks and resets in its middle
-set middle [expr {$die_height / 2}]
-set south_centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names {s_new_*} -region left:[expr {$middle + 1}]-[expr {$core_ury}]
-set_io_pin_constraint -pin_names {s_ref_*} -region left:[expr {$core_lly}]-[expr {$middle - 1}]
-set_io_pin_constraint -pin_names {m_coh_*} -region right:[expr {$core_lly}]-[expr {$keepout_lly - 1}]
-set_io_pin_constraint -pin_names {clk rst_n pclk presetn} -region bottom:[expr {$south_centre - 10}]-[expr {$south_centre + 10}]
-set_io_pin_constraint -pin_names {apb_* irq scan_* test_mode} -region bottom:[expr {$core_llx}]-[expr {$core_urx}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 0.2
+# below the keep-out, the rest on the south edge with the clocks and resets in its middle. The SoC has
+# placed the block, so every pin keeps the place that release 1.0 gave it, from the pin order of its
+# hand-off; the pin placer orders pins by their connections and moved 436 of 481 on the release 1.2 netlist.
+set pin_long 0.084
+set pin_short 0.024
+set pin_count 0
+foreach line [read_list [file join [file dirname [info script]] pin_order.csv]] {
+    if {[string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name direction index edge layer x y
+    if {$layer eq $pin_layer_horizontal} {
+        set size [list $pin_long $pin_short]
+    } else {
+        set size [list $pin_short $pin_long]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr pin_count
+}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$pin_count != $signal_pins} {
+    error "the pin order places $pin_count pins, the netlist has $signal_pins"
+}
+puts "floorplan: $pin_count pins placed from the pin order"
 
 write_stage floorplan
 
