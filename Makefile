@@ -196,7 +196,7 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv
+CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -223,7 +223,7 @@ ci:
 # the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv
+	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv duty_count
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
 

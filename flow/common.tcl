@@ -49,6 +49,9 @@ set hold_margin 5
 set slew_margin 10
 # sign-off read the worst setup slack 1.6 ps below the flow's on the layout of run r13
 set eco_setup_margin 3.0
+# on the release 1.2 layout sign-off read the worst hold slack 1.3 ps below the flow's (+2.1 against
+# +3.4 ps at FF, a tile buffer's data input behind its macro clock gate)
+set eco_hold_margin 6.0
 # a point under the specification's 28% SLVT cap, so that a later ECO has room
 set slvt_target_pct 27.0
 set slvt_recovery_tolerance 0.2

@@ -29,9 +29,9 @@ repair_design_with_scan -slew_margin $slew_margin
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
     unset_dont_use $hold_cells
-    repair_timing -hold
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement
 
