@@ -171,11 +171,52 @@ each tile are the independent check. The bright-column tile of ``errors``
 relied on the old rule (its edge peak fell back to the prior) and now expects
 the 1.1 knot, (0, -128).
 
-The release 1.0 netlist against the release 1.1 RTL is not proved by the
-equivalence job, but neither is a counterexample found: the job ends with no
+Files named in this section are those of commit a64493a, where release 1.1
+was built; main carries its rule in the RTL since release 1.2. The release
+1.0 netlist against the release 1.1 RTL is not proved by the equivalence job, but neither is a counterexample found: the job ends with no
 answer after about 13 minutes, with 27 compare points of the peak registers
 undecided (``tests/cases/equiv_release_1_0.sh``). The difference itself is
 shown by the ``ties`` run on the 1.0 RTL.
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (a clock gate on every single-port macro and on the
+lightly loaded register groups, on a new layout with the function of release
+1.1 and the outline, pins and macro placement of release 1.0, at most 270 mW
+on the workload run) was read by a reviewer with no part in it. Rows P1 to P3
+are its findings; T1 comes from a reading of the release 1.1 repository.
+
+====  ========  ============================================  ============================================  ================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ================================
+P1    serious   ``ccd_clock_gate`` is an ICGx1. Alone on a    ``ccd_macro_clock_gate`` holds an ICGx8DC,    clock report and flow check
+                25 fF macro clock pin at SS it gives 184 ps   which the clock-tree stage moves beside the   (macro pins 15.9 ps from the
+                and a 357 ps slew, over the 320 ps library    macro pin, swaps to its SLVT twin and feeds   register mean at SS, 12.6 ps at
+                limit and the view's 227 ps. Tapped where     from the net above a nearby register leaf.    FF; slew 13.4 to 30.4 ps), sign-
+                the SRAM leaves are, the macro pins land      The stage and the clock report find the       off electrical and hold checks
+                about 150 ps late at SS, and the clock-tree   macro pins through their gates.               (run r33)
+                stage and clock report would not see them.
+P2    serious   Every reset but the synchronizers' is         The APB staged configuration gate opens on    bench runs ``reset_apb``,
+                synchronous, so a group gated on its load     ``presetn`` and the core configuration gate   ``reset_core``, ``reset_both``;
+                alone misses its reset: after a write of      on ``rst_n`` as well as on their loads. The   faults ``gate_apb_config_reset``
+                ``score_min`` and a ``presetn`` alone, a      other gated groups have no reset.             and ``gate_core_config_reset``
+                read returns the written value.                                                             fail the bench
+P3    minor     10 to 20 mW was claimed for register gating,  Only groups loaded in under half the cycles   duty count (run r27), power
+                but all 14,492 flops spend only about 12 to   are gated, for about 1.3 mW at most.          table by group (run r33)
+                25 mW on their clock pins, and the pass
+                pipelines are loaded in 1,056 of 1,064
+                cycles.
+T1    minor     The README named tags ``v1.0`` and ``v1.1``,  Each release is named by its commit in the    README and run records
+                but a clone of the repository holds no        README and the records, with the worktree
+                tags.                                         build of an earlier release.
+====  ========  ============================================  ============================================  ================================
+
+The macro gate faults of the plan's hazards are planted as sign-off faults:
+one tile-buffer macro whose gate opens on reads only or on writes only, the
+new chip macro whose gate follows the correlator's request only, and the
+lower warp grid macro whose gate leaves out the register read. Each fails all
+twelve bench runs.
 
 Status
 ------

@@ -9,15 +9,19 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-The figures below come from the layout of run r15, built from commit
-08d67ff, and from its whole sign-off, run r17, which ended SIGNOFF PASS.
-Release 1.0, commit 067dfe5, is that layout rebuilt from synthesis in clean
-clones (runs r19 and r21); its release run r20 ended SIGNOFF PASS with the
-same figures as r17. The GDS is written without date stamps, so the
-SHA-256 in the manifest repeats from one build to the next.
-Release 1.1, commit a64493a, changes the peak search by a functional ECO
-on that layout; the section Changes from release 1.0 gives what changed for
-the SoC.
+Release 1.2, commit f576b64, is the block to integrate. It has the
+function of release 1.1 and the die, outline, supplies, pins, pin order,
+macro places and power grid of release 1.0, so an SoC floorplan and grid
+made for release 1.0 take it unchanged, while the netlist, GDS, SPEF,
+timing models and constraints are new. The section Changes from release 1.1
+gives every figure that changed, from the layout of run r33 and its
+sign-off. The sections before it give the figures of release 1.0 (layout of
+run r15 and its sign-off, run r17), where a table names those runs; they
+describe the block's structure, which release 1.2 keeps. Release 1.0 is
+commit 067dfe5 and release 1.1, which changed the peak search by a
+functional ECO on that layout, is commit a64493a. The GDS is written without
+date stamps, so the SHA-256 in the manifest repeats from one build to the
+next.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 
@@ -456,64 +460,79 @@ Not checked
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 changes one rule of the correlator: equal scores in the peak
-search go to the shift nearest the centre of the search, ranked by
-``max(|u|, |v|)`` and then ``|u| + |v|``, where release 1.0 kept the first in
-shift order (Mahaleb-CCD specification, section Correlator). A chip without
-texture along one axis now gives a valid knot with a whole-pixel offset on
-that axis, where release 1.0 fell back to the prior. Ports, registers,
-latencies and throughput are unchanged, and so is every other knot.
-
-The change is a functional ECO on the routed release 1.0 database (Mahaleb-CCD
-specification, section Release 1.1 ECO): 98 cells added in free sites, no
-cell moved, resized or removed but fill, and 205 nets routed again, the 146
-whose pins changed and 59 whose low wires lay over new cells (202 by the
-sign-off's count, which leaves out nets without wires). The clock tree and
-its wires are those of release 1.0. The figures come from the ECO's layout
-(run r22) and its sign-off (run r24, ``mahaleb_ccd-eco1``).
+Release 1.2 is a new implementation for power: every single-port macro is
+clocked through a clock gate of its own, enabled by its chip enable, and
+nine register groups that are loaded in under half the cycles are clocked
+through gates too (Mahaleb-CCD specification, section Power). Ports,
+registers, function, latencies and throughput are those of release 1.1. In
+shift mode ``scan_en`` opens every gate, so the scan chains and the macros
+see every clock edge, as before. The figures come from the layout of run r33
+(commit f576b64) and its sign-off, which ended SIGNOFF PASS, and those of
+release 1.1 from its release run r26.
 
 ==============================  ===========================================================
-view                            change from release 1.0
+view                            change from release 1.1
 ==============================  ===========================================================
 ``mahaleb_ccd_pins.csv``        none, byte for byte
-``mahaleb_ccd.lef``             every pin the same; obstructions differ over the ECO area
-                                (about 100 rectangles on each of M3 to M6, fewer on M2 and
-                                M7, and the implant layers under the new cells)
-``mahaleb_ccd_func.sdc``,       the same budgets; the register taken as the port budgets'
-``mahaleb_ccd_shift.sdc``       reference pin, the one nearest the mean clock arrival, is
-                                ``u_correlator.result_line_delta[0]`` in place of
-                                ``u_correlator.g_bank[6].word[42]``
-``mahaleb_ccd.v``               98 cells and their nets added
-``mahaleb_ccd.gds``,            the ECO area
-``mahaleb_ccd_<corner>.spef``
-``mahaleb_ccd_<corner>.lib``    written again; arcs within the figures below
+``mahaleb_ccd.lef``             every pin and supply pin the same; obstructions follow the
+                                new routing
+``mahaleb_ccd_func.sdc``,       the same budgets; the reference registers nearest the mean
+``mahaleb_ccd_shift.sdc``       clock arrival are ``u_correlator.ref_window[0][98]`` for
+                                ``clk`` and ``u_apb.score_min_q[5]`` for ``pclk``
+``mahaleb_ccd.v``,              new: 81,377 synthesized and 96,389 placed cells, with 36
+``mahaleb_ccd.gds``,            ICGx8DC macro clock gates beside the macro clock pins and 9
+``mahaleb_ccd_<corner>.spef``   register clock gates more
+``mahaleb_ccd_<corner>.lib``    new; the clock tree arcs below
 ==============================  ===========================================================
 
-==============================  ======================  ======================
-figure                          release 1.0             release 1.1
-==============================  ======================  ======================
-setup slack, SS, func           +6.746 ps               +7.100 ps
-hold slack, FF, func            +6.423 ps               +6.423 ps
-setup slack, SS, shift          +6,538 ps               +6,538 ps
-clk insertion at SS, mean       218.4 ps                218.4 ps
-clk insertion at FF, mean       129.5 ps                129.6 ps
-clk skew at SS, FF (registers)  71.1, 43.3 ps           71.1, 43.3 ps
-clk latency, skew (sign-off)    220.55, 26.07 ps        220.58, 26.02 ps
-port register skew (sign-off)   12.56 ps                12.53 ps
-cell area                       13,961.7 um2            13,972.9 um2
-wire length                     641,266 um              641,801 um
-power (estimate)                352.17 mW               352.20 mW
-model against flat, SS, TT, FF  -0.72, +0.55, +0.20 ps  +0.72, -0.56, +0.20 ps
-==============================  ======================  ======================
+==================================  ======================  ======================
+figure                              release 1.1             release 1.2
+==================================  ======================  ======================
+setup slack, SS, func               +7.100 ps               +8.044 ps
+hold slack, FF, func                +6.423 ps               +8.368 ps
+setup slack, SS, shift              +6,538 ps               +6,602 ps
+power, workload (estimate)          352.2 mW                237.1 mW
+macro power (estimate)              278.5 mW                165.5 mW
+clock network power                 11.7 mW                 10.5 mW
+static drop VDD, VSS (estimate)     1.35%, 1.13%            1.03%, 1.34%
+clk latency, skew (sign-off)        220.58, 26.02 ps        261.94, 35.20 ps
+port register skew (sign-off)       12.53 ps                24.11 ps
+clk flops at SS, min, mean, max     209.7, 218.4, 236.3 ps  247.9, 259.2, 283.1 ps
+clk flops at FF, min, mean, max     121.8, 129.5, 141.7 ps  151.5, 160.3, 176.2 ps
+SRAM clock pins from flop mean      20.0 ps SS, 12.5 FF     15.9 ps SS, 12.6 FF
+SRAM clock pin slew                 not measured            13.4 to 30.4 ps
+model against flat, SS, TT, FF      +0.72, -0.56, +0.20 ps  -0.83, +0.41, +0.50 ps
+cell area                           13,972.9 um2            14,346.3 um2
+wire length                         641,801 um              652,067 um
+==================================  ======================  ======================
 
-The worst setup path is the same in both releases, from ``s_new_tvalid`` to
-``u_stream_new.hold_data[115]``, and the 0.35 ps between them comes from the
-new reference register. The paths through the new cells
-have +54.8 ps of setup slack at SS and +96.1 ps of hold slack at FF in the
-flow's own timing. The block's die, outline, supplies, pins and macro places
-are those of release 1.0, so an SoC floorplan and grid made for release 1.0
-take release 1.1 unchanged; the timing views and SPEF should be read again.
+The clock insertion grows by about 41 ps at SS and 31 ps at FF. The ``clk``
+tree now has 68 gated branches against 25 (clock report), and the growth was
+not traced further than that. The clock tree arcs of
+the timing models at the first point of their tables, in ps:
 
+=========  ======  =======  =======
+clock      corner  min arc  max arc
+=========  ======  =======  =======
+``clk``    SS      230.7    280.7
+``clk``    TT      174.5    213.0
+``clk``    FF      142.8    175.6
+``pclk``   SS      100.8    113.2
+``pclk``   TT      75.6     86.0
+``pclk``   FF      61.0     70.6
+=========  ======  =======  =======
+
+Timing models of run r33.
+
+The SoC tree must therefore reach the block's clock pin about 41 ps earlier
+at SS than for release 1.1 to keep the same balance at the interfaces, or
+time the interfaces on the new models, which hold the insertion. The views
+of release 1.1 must not be mixed with the release 1.2 netlist. The power
+figures rest on the macros' abstracts and are estimates, and the SoC's own
+IR-drop budget keeps 1.97 points of the 3% limit on VDD and 1.66 on VSS.
+The worst setup path runs from ``u_coherence.u_products1.u_macro`` read
+data to ``u_coherence.delta_c10[0][100]`` at SS, and the worst hold path is
+a scan hop inside ``u_coherence.g_lane[1].u_normalizer`` at FF.

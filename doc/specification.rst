@@ -595,8 +595,8 @@ M8     1.6         10.8        mesh
 M9     1.6         10.8        mesh and supply pins
 =====  ==========  ==========  ============================
 
-The pitches follow from the current. At the workload's 352 mW the block
-draws 0.5 A at 0.7 V on 0.051 mm2, about 10 uA/um2, and the macros draw
+The pitches follow from the current. At the 352 mW of release 1.1 the block
+drew 0.5 A at 0.7 V on 0.051 mm2, about 10 uA/um2, and the macros draw
 three to five times the density of the logic. A strap layer's share of the
 drop grows with the square of the distance that current runs along it to
 the layer above, so the first grid, with every pitch from M5 up twice as
@@ -614,9 +614,76 @@ analysis adds that figure to the power in the macros' Liberty views (about
 activity), so it counts about 6.2 mW a macro, and the grid is sized to that
 larger figure.
 
-The clock enters at the south centre. Each SRAM clock pin gets a leaf buffer
-of its own, and the registers at the ports lie within 30 ps of the mean clock
-arrival.
+The clock enters at the south centre. Each two-port SRAM clock pin gets a
+leaf buffer of its own and each single-port macro its clock gate (section
+Power), fed from the net one level above a nearby register leaf. The macro
+clock pins and the registers at the ports lie within 30 ps of the mean
+register arrival at SS and FF, and the slew at a macro clock pin stays
+inside the 9 to 227 ps over which the macro view is characterised.
+
+Power
+-----
+
+The sign-off's power figure is taken on the bench's workload run (10,012
+``clk`` cycles), with the specification's 1.5 mW a macro added to each
+macro's Liberty power. It is an estimate, because the macros have only
+their abstracts. The macro views charge 1.345 pJ on each clock edge whatever
+the chip enable, so a macro whose clock runs every cycle draws
+2 x 1.345 pJ x 1.41 GHz = 3.79 mW. In release 1.1 every macro clock ran
+every cycle, and the macros took 278.5 mW of the 352.2 mW.
+
+Every single-port macro is therefore clocked through a gate of its own,
+``ccd_macro_clock_gate``, enabled by the macro's chip enable for the coming
+edge. The gate is an ICGx8DC, since it alone drives the 25 fF clock pin, and
+``scan_en`` opens it in shift mode, where the chip enable is held low, so the
+macro sees a clock and no access. The enable is decoded from registered
+requests in a few gates, and its path to the gate is timed as a
+clock-gating check at every corner. The
+two-port line-store macros are read and written in 84% of the cycles and
+stay clocked.
+
+Register groups of at least 8 bits that are loaded in under half the cycles
+are clocked through ``ccd_clock_gate``. A group with a reset has its gate
+opened by the reset too, because every reset but the synchronizers' is
+synchronous and a closed gate would miss it. The pass pipelines carry a
+valid group in almost every cycle and stay ungated.
+
+The enable duty of every gate is counted in the RTL workload run by
+``make duty_count``, and the expected power is the release 1.1 figure less
+3.79 mW times the idle share of each single-port macro, and less the idle
+share of each gated group's sequential power (2.17 uW a flop in release
+1.1). The count gave 237.8 mW against the target of 270 mW (run r27):
+
+=====================  ======  ==============  ===========
+store                  macros  enabled share   saving (mW)
+=====================  ======  ==============  ===========
+new-pass tile buffer   16      0.262           44.8
+reference tile buffer  16      0.104           54.4
+chip store             2       0.170           6.3
+warp grid              2       0.004           7.6
+line store             9       0.844           none
+=====================  ======  ==============  ===========
+
+=================================  =====  =============  ===========
+register group                     flops  enabled share  saving (mW)
+=================================  =====  =============  ===========
+stream skid registers, each        161    0.001          0.35
+write line registers, each stream  141    0.409          0.18
+APB staged configuration (pclk)    32     0.013          0.01
+APB transfer registers (pclk)      45     0.025          0.01
+APB holding register               32     0.004          0.07
+tile snapshots                     58     0.001          0.13
+core configuration                 26     0.009          0.06
+=================================  =====  =============  ===========
+
+The sign-off measured 237.1 mW on the layout of run r33, 115.1 mW below
+release 1.1, of which 113.0 mW in the single-port macros, 2.0 mW in the
+clock network and the registers and 0.1 mW in the logic.
+
+The skid register's enable leaves out ``s_tvalid``, which arrives late from
+the port. A beat that it takes without ``s_tvalid`` is never read, since
+``hold_valid`` stays clear. The write line registers hold their value
+between taken beats, and only a taken beat writes the tile buffer.
 
 Sizing
 ------

@@ -35,6 +35,13 @@ r23    sign-off of r22           2f81b46      +7.1      0         +6.4    -     
 r24    sign-off, recorded        2f81b46      +7.1      0         +6.4    -         0      92,948  13,973
 r25    clean clone, sign-off     a64493a      +7.1      0         +6.4    -         0      92,948  13,973
 r26    1.1 release sign-off      a64493a      +7.1      0         +6.4    -         0      92,948  13,973
+r27    1.2 duty count, RTL       e43b165      -         -         -       -         -      -       -
+r28    1.2 first layout          8c874cf      +4.9      0         +4.5    -         0      93,544  14,177
+r29    whole sign-off of r28     8c874cf      +12.7     0         +6.2    -         0      -       -
+r30    macro gate feed choice    8c874cf      +3.4      0         +6.6    -         0      94,102  14,186
+r31    SLVT macro gates          241934d      +7.0      0         +5.7    -         0      92,619  14,017
+r32    pins held, sign-off       0e53ddd      +8.0      0         +2.1    25        0      96,003  14,324
+r33    ECO hold margin, recorded f576b64      +8.0      0         +8.4    25        0      96,389  14,346
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -54,6 +61,13 @@ r22 gives the flow's own figures of the ECO stage, and the later rows the
 sign-off's. ``runs/signoff.csv`` holds the figures of r24 for that
 configuration beside those of r17.
 
+Rows r27 to r33 are release 1.2. r28, r30 and r31 give the flow's own
+figures at the end of its ECO stage; r29, r32 and r33 the sign-off's, with
+the overflow of their layout's global route. r30 ran on the commit of r28
+with the feed choice of the next commit's clock-tree stage in the working
+tree. ``runs/signoff.csv`` holds the figures of r33 beside those of r24 for
+``mahaleb_ccd-eco1``, the release 1.1 configuration at commit a64493a.
+
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
-r14_closure.rst, r18_release.rst, r22_eco.rst.
+r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst.
