@@ -131,3 +131,29 @@ start, equivalence of the routed netlist to the RTL with X values free
 (36 s), the duty count and the hand-off checks (models within 0.83 ps at
 SS, 0.41 ps at TT and 0.50 ps at FF, constraints to 0.000 ps, pin order and
 every LEF pin equal to release 1.1's).
+
+Clean clone and release (r34, r35)
+----------------------------------
+
+``make signoff`` in a clean clone of commit f576b64 with an empty build
+folder (r34) took 46 minutes 27 seconds at the default four threads for the
+layout and eight cores for the sign-off, ran each stage once, and ended
+with exit 0:
+
+    SIGNOFF PASS mahaleb_ccd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its figures equal those of r33 (the record check passed), and so do the
+SHA-256 of its final DEF (``f83aa03b...``), GDS (``f659c060...``) and netlist
+(``58e7a06d...``). Every project check and the hand-off checks passed, with
+the same model differences. The lock has nothing to compare in a clone.
+CI (``.ci/run`` with an empty HOME) on the same commit passed 9 of 9 steps
+in 27 minutes 4 seconds, while r34 and r35 ran beside it.
+
+The release run (r35), ``signoff run signoff/mahaleb_ccd.toml --release``
+in a worktree of commit f576b64 beside the project, on the build of r33,
+took 34 minutes 15 seconds and ended:
+
+    SIGNOFF PASS mahaleb_ccd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock, the goals (power 237.07 mW against at most 270 mW, the three
+bench figures and the die area), the ten faults and the record passing.

@@ -42,6 +42,8 @@ r30    macro gate feed choice    8c874cf      +3.4      0         +6.6    -     
 r31    SLVT macro gates          241934d      +7.0      0         +5.7    -         0      92,619  14,017
 r32    pins held, sign-off       0e53ddd      +8.0      0         +2.1    25        0      96,003  14,324
 r33    ECO hold margin, recorded f576b64      +8.0      0         +8.4    25        0      96,389  14,346
+r34    clean clone, sign-off     f576b64      +8.0      0         +8.4    25        0      96,389  14,346
+r35    1.2 release sign-off      f576b64      +8.0      0         +8.4    -         0      96,389  14,346
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -61,7 +63,7 @@ r22 gives the flow's own figures of the ECO stage, and the later rows the
 sign-off's. ``runs/signoff.csv`` holds the figures of r24 for that
 configuration beside those of r17.
 
-Rows r27 to r33 are release 1.2. r28, r30 and r31 give the flow's own
+Rows r27 to r35 are release 1.2. r28, r30 and r31 give the flow's own
 figures at the end of its ECO stage; r29, r32 and r33 the sign-off's, with
 the overflow of their layout's global route. r30 ran on the commit of r28
 with the feed choice of the next commit's clock-tree stage in the working

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | run r33 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS; release run r35 below |
+| 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
 | 1.0 | 067dfe5 | first release | release run r20 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS |
 
@@ -33,7 +33,8 @@ commit, with its own build folder:
 At commit a64493a, `make signoff` rebuilds release 1.0 and applies the 1.1
 ECO to it, and signs off both (run r25, 67 minutes). At commit 067dfe5 it
 builds and signs off release 1.0 alone. The release 1.2 figures below come
-from the sign-off run r33 on commit f576b64, those of release 1.1 from its
+from the sign-off run r33 on commit f576b64, which the release run r35 and
+the clean-clone `make signoff` of run r34 repeated exactly, those of release 1.1 from its
 release run r26 and those of release 1.0 from its release run r20.
 
 ## Targets and results
@@ -158,7 +159,10 @@ The test command, as `.ci/run` calls it:
 CI runs the function checks (lock, design, bench, coverage, mutants), the
 duty count, the flow to the final layout with its hand-off views, the early
 and layout checks of the sign-off, the scan, reset X and random-start tests,
-and the equivalence check.
+and the equivalence check. In a clean clone of commit f576b64 with an empty
+build folder, `make signoff` took 46 minutes (run r34) and `make ci` 27
+minutes (9 steps passed), at the default four threads for the layout and
+eight cores for the sign-off, with both running side by side.
 
 ## Closed and open items
 
