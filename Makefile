@@ -20,7 +20,7 @@ SHIFT_MODE_SDC = constraints/shift.sdc
 export KIT_DIR = $(KIT)
 export RESULTS = $(FLOW_DIR)
 
-.PHONY: all kit synth floorplan place cts route eco final layout_picture pictures check_floorplan sim clean FORCE
+.PHONY: all kit synth floorplan place cts route eco final layout_picture pictures check_floorplan check_spares sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,7 +71,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 # placement
 place: $(FLOW_DIR)/placed.odb
 
-$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/pdn.tcl flow/common.tcl $(wildcard flow/scan_stitch.tcl) $(FUNC_SDC) $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/pdn.tcl flow/spares.tcl flow/common.tcl $(wildcard flow/scan_stitch.tcl) $(FUNC_SDC) $(KIT)/lib_ss.list $(KIT)/lib_ff.list FORCE
 	$(call hash_inputs)
 
 $(FLOW_DIR)/placed.odb: export SDC = $(FUNC_SDC)
@@ -154,6 +154,20 @@ check_routed: $(SYNTH_DIR)/final.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage placed $(SYNTH_DIR)/final.def
 	bash flow/kit_setup.sh $(KIT) $(MACROS) > /dev/null
 
+# spare pool on the placed and the routed layout
+# a copy with spares in a halo, off their tie net and loaded must fail
+SPARES_CASES = $(BUILD)/spares_cases
+
+check_spares: $(FLOW_DIR)/placed.odb $(SYNTH_DIR)/final.def
+	python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(FLOW_DIR)/placed.def
+	python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(SYNTH_DIR)/final.def
+	@mkdir -p $(SPARES_CASES)
+	python3 tests/cases/spares_bad.py $(SYNTH_DIR)/final.def $(SPARES_CASES)/bad.def halo input output
+	@if python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(SPARES_CASES)/bad.def > $(SPARES_CASES)/bad.log 2>&1; \
+		then cat $(SPARES_CASES)/bad.log; echo "spares_bad: a bad pool passed"; exit 1; fi
+	@grep 'check_spares: FAIL' $(SPARES_CASES)/bad.log
+	@echo "spares_bad: failed as it must"
+
 # floorplan rules on the layout
 check_floorplan: $(FLOW_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/common.tcl --lefs $(KIT)/lef.list --stage floorplan $(FLOW_DIR)/floorplan.def
@@ -203,7 +217,7 @@ CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_tes
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
-ci_flow: final check_floorplan check_routed clock_report path_report handoff
+ci_flow: final check_floorplan check_routed check_spares clock_report path_report handoff
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 
 ci_early: $(FLOW_DIR)/placed.odb
@@ -223,7 +237,7 @@ ci:
 # the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed clock_report path_report scan_test xprop_test assert_test equiv duty_count
+	$(MAKE) --no-print-directory check_floorplan check_routed check_spares clock_report path_report scan_test xprop_test assert_test equiv duty_count
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
 

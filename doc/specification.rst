@@ -518,7 +518,8 @@ has acknowledged the commit, and ``TILES_PER_ROW`` only at a swath start.
 The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
 (``scan_en = 1``, ``test_mode = 1``). Scan is full, with 16 chains: chains 0
 to 14 in ``clk`` and chain 15 in ``pclk``. No chain crosses clocks. Only the
-flops of the two reset synchronizers stay out of the chains. Clock gates are
+flops of the two reset synchronizers and the unused spare flops (section
+Spare cells) stay out of the chains. Clock gates are
 ASAP7 ICG cells behind ``ccd_clock_gate`` with the test enable on
 ``scan_en``.
 
@@ -575,6 +576,62 @@ one pitch keeps the pins on their tracks. A column of two pairs is then
 90.86 um high, and both buffers with the 10 um band between them need
 195.7 um of the 196.0 um core height, so the columns stay four high. Rows, taps and the M1 to M4
 rails stop at the keep-out. Signals and clocks stay on M1 to M7.
+
+Spare cells
+-----------
+
+The layout holds a pool of spare cells, so that a later change of function
+can be made in the metal layers alone. The pool is sized for a class of late
+fixes, up to 32 flops and 200 gates near the changed logic in any one logic
+region, rather than for one known change.
+
+A cluster stands on each square of a 23 um grid over the core that holds at
+least 700 placed logic cells, at the centre of those cells, so the clusters
+follow the logic regions (centre, south centre, east below the keep-out, the
+west band) and leave the macro columns and channels alone. A lightly filled
+square gets a cluster too while some logic lies more than 25 um from every
+cluster. No cluster stands in the keep-out or within a macro's halo plus
+2.5 um, half a cluster's width.
+
+=====================  ========================  ===========
+kind                   cell                      per cluster
+=====================  ========================  ===========
+scan flop              ``SDFHx1_ASAP7_75t_R``    4
+NAND2, NOR2            ``x1``, LVT               3 each
+AOI22, OAI22           ``x1``, LVT               2 each
+XOR2, XNOR2            ``x1``, LVT               2 each
+AND2, OR2              ``x2``, LVT               2 each
+inverter               ``INVx2``, ``INVx4``      1 each
+buffer                 ``BUFx2``, ``BUFx4``      1 each
+tie                    ``TIELOx1``, ``TIEHIx1``  1 each
+=====================  ========================  ===========
+
+A cluster holds 28 cells, 22 of them gates, so that nine clusters, the
+number that a 40 um circle holds on an even 23 um grid, carry the class of
+32 flops and 200 gates. The flops are the design's own scan flop, and the
+gates LVT for speed on the long wires that a spare path has. No spare is
+SLVT, so the pool leaves the 28% SLVT cap alone.
+
+On the layout of run r36 the pool has 64 clusters and 1,792 cells (256
+flops), 1.86% of the 96,499 placed cells, and takes the utilization after
+placement from 63.09% to 63.65%. Every logic cell lies within 24.1 um of a
+cluster. The macros take about half of the core, so a 40 um circle around a
+typical logic cell holds about six clusters, not nine, and the class lies
+within 52 um of the median logic cell and 77 um at the 95th percentile.
+``scripts/check_spares.py`` checks the pool on the placed and the routed
+DEF: counts by master, cluster and region, the reach, the class radius, no
+spare in the keep-out or a halo, every unused spare input on its cluster's
+tie net and no unused spare output loaded.
+
+The pool is placed by a flow stage after the first global placement and the
+scan stitch, before legalization, so the detailed placer places the other
+cells around it. Every spare is named ``spare_c<cluster>_<kind>_<index>``
+and marked ``dont_touch``, so repair and resizing leave it. Every spare
+input is tied to its own cluster's ``TIELO`` or ``TIEHI`` cell, flop clock,
+scan enable, scan input and data pins to ``TIELO``, so the tree builder and
+the scan stitch never take them. Outputs are left unconnected. A spare
+put to use by a metal-only change is clocked from an ungated ``clk`` leaf,
+at most two added sinks a leaf, and stitched into a scan chain in metal.
 
 Power grid
 ----------

@@ -21,6 +21,31 @@ set buffer_gap 10.0
 # scan
 set reset_synchronizers {u_rst_core u_rst_apb}
 
+# spare cells
+# a cluster on each 23 um grid square that is mostly logic, about 60 over the standard-cell area, and on
+# any other square that logic more than 25 um from every cluster needs
+set spare_grid_pitch 23.0
+set spare_min_square_cells 700
+set spare_reach 25.0
+set spare_cluster_radius 2.5
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_R 4
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2 NOR2x1_ASAP7_75t_L 3
+    aoi22 AOI22x1_ASAP7_75t_L 2
+    oai22 OAI22x1_ASAP7_75t_L 2
+    xor2 XOR2x1_ASAP7_75t_L 2
+    xnor2 XNOR2x1_ASAP7_75t_L 2
+    inv2 INVx2_ASAP7_75t_L 1
+    inv4 INVx4_ASAP7_75t_L 1
+    buf2 BUFx2_ASAP7_75t_L 1
+    buf4 BUFx4_ASAP7_75t_L 1
+    and2 AND2x2_ASAP7_75t_L 2
+    or2 OR2x2_ASAP7_75t_L 2
+}
+
 # rows and routing
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R

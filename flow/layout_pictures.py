@@ -443,6 +443,14 @@ if picture == "floorplan":
         size = text_size * (1.1 if extent.width() / units > 60 else 0.75)
         string = textwrap.fill(group, max(5, int(min(extent.width() / units, 40) / (0.8 * size)))) + "\n%d macros" % len(boxes)
         add_text("labels", string, centre.x, centre.y, size, ground=True)
+    spare_clusters = {}
+    for name, box in cell_boxes.items():
+        match = re.match(r"spare_c(\d+)_", name)
+        if match:
+            spare_clusters.setdefault(match.group(1), pya.Box())
+            spare_clusters[match.group(1)] += box
+    for box in spare_clusters.values():
+        add("spare clusters", box.enlarged(um(0.6), um(0.6)), top)
     blocked = "\nno wiring on %s to %s" % (keepout_layers[0], keepout_layers[-1]) if keepout_layers else ""
     add_text("labels", "keep-out\n%.3f by %.3f um\nfrom x %.3f\nand y %.3f\nno cells or rows%s" % (keepout_um.width(), keepout_um.height(), keepout_um.left, keepout_um.bottom, blocked),
              keepout_um.center().x, keepout_um.center().y, text_size * 0.75, ground=True)
@@ -482,6 +490,8 @@ if picture == "floorplan":
     entries = [(None, "%s floorplan" % design), (None, "die %.3f by %.3f um" % (die_width, die_height)), ("core", "core, %.2f um inside the die" % core_margin)]
     entries += [("macro " + group, "%s, %d" % (group, len(boxes))) for group, boxes in group_boxes.items()]
     entries += [("halo", "macro halo, %.1f um" % macro_halo), ("keep-out", "keep-out")]
+    if spare_clusters:
+        entries += [("spare clusters", "spare clusters, %d" % len(spare_clusters))]
     entries += [("pins " + edge, "%s pins, %d" % (edge, count)) for edge, count in pin_counts.items()]
 elif picture == "routed":
     add_text("labels", "%s routed" % design, 0, die_height + 1.2 * text_size, text_size * 0.9, 0, pya.HAlign.HAlignLeft)
@@ -521,6 +531,7 @@ styles = {
     "wires": (0xcccccc, 0xcccccc, 0, 0),
     "rerouted nets": (0x0a6cff, 0x0a6cff, 0, 1),
     "added cells": (0xff1493, 0x80004a, 0, 1),
+    "spare clusters": (0xe0218a, 0x70004a, 0, 1),
     "core": (0x6a6a6a, 0x6a6a6a, 1, 1),
     "keep-out": (0xd0d0d0, 0x606060, 5, 2),
     "halo": (0x505050, 0x505050, 1, 1),

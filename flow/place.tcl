@@ -56,6 +56,12 @@ if {[file exists $scan_stitch]} {
     source $scan_stitch
 }
 
+# spare cells
+# they come after the stitch, which leaves them out, and before legalization, which places them
+source [file join [file dirname [info script]] spares.tcl]
+global_connect
+write_stage spares
+
 # port buffers and electrical repair
 buffer_ports
 estimate_parasitics -placement

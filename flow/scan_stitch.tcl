@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
         lappend left_out [$inst getName]
     }
     if {![string match SDF* $master]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {![string match SDFH* $master]} {
         error "scan: [$inst getName] ($master) samples on the falling edge and would need a lockup latch"
     }
