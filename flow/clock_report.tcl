@@ -222,11 +222,18 @@ read_spef -corner shift_slow $results/eco.spef
 set_mode shift
 unset_case_analysis [get_ports scan_en]
 
-# the database escapes the brackets in its names and the timer does not, so the backslashes are dropped
+# the database escapes the brackets in its names and the timer does not, so the backslashes are dropped.
+# an unused spare flop has its scan enable on its cluster's tie cell and stays out of the count.
 set enable_pins {}
+set idle_spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master findMTerm SE] eq "NULL"} continue
+    set enable_net [[$inst findITerm SE] getNet]
+    if {[string match spare_* [$inst getName]] && $enable_net ne "NULL" && [string match spare_c*_lo [$enable_net getName]]} {
+        incr idle_spares
+        continue
+    }
     set pin [string map {\\ {}} [$inst getName]]/SE
     if {[dict get $gate_masters [$master getName]]} {
         dict set enable_pins $pin gate
@@ -270,6 +277,7 @@ foreach kind {flop gate} {
 }
 set reached [lmap {pin row} $enable_rows {list $pin {*}$row}]
 dict set figures scan_en_pins [llength $reached]
+dict set figures scan_en_idle_spares $idle_spares
 if {[llength $reached]} {
     dict set figures scan_en_arrival_ps [format %.1f [lindex [lsort -real -index 1 $reached] end 1]]
     dict set figures scan_en_delay_ps [format %.1f [lindex [lsort -real -index 2 $reached] end 2]]

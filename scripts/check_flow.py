@@ -113,6 +113,7 @@ def check_scan_enable(judge):
     flops = judge.report("scan_en_flops")
     gates = judge.report("scan_en_gates")
     pins = judge.report("scan_en_pins")
+    judge.report("scan_en_idle_spares")
     judge.report("scan_en_arrival_ps")
     judge.report("scan_en_delay_ps")
     judge.bar("scan_en_slack_ps", CLOCK_BARS["scan_en_slack_ps"])
