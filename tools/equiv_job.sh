@@ -64,6 +64,24 @@ perl -0777 -pe '
     }
 ' "$netlist" > "$work/in/net.v" || fail "could not take the scan outputs off $netlist"
 
+# registers that a metal-only change put on spare flops take their names from the rtl in the checker's
+# copy, one "spare rtl_register" pair a line in RENAME, so that the proof pairs them
+if [ -n "${RENAME:-}" ]; then
+    test -s "$RENAME" || fail "no register names at $RENAME"
+    python3 - "$RENAME" "$work/in/net.v" <<'PAIRS' || fail "could not name the spare registers in the netlist copy"
+import re, sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip()]
+text = open(sys.argv[2]).read()
+for spare, register in pairs:
+    pattern = re.compile(r'(^\s*\w+\s+)' + re.escape(spare) + r'(\s*\()', re.M)
+    text, count = pattern.subn(lambda match: match.group(1) + '\\' + register + ' ' + match.group(2), text)
+    if count != 1:
+        sys.exit(f'{spare}: {count} instances in the netlist')
+open(sys.argv[2], 'w').write(text)
+print(f'equiv: {len(pairs)} spare registers named after the rtl')
+PAIRS
+fi
+
 # a value that the rtl leaves open would let the netlist take any value there, so the job refuses it.
 # "x Const" marks the default arm of a choice whose arms cover every case that is used; the proof, with
 # golden_x: free, must then hold the netlist for every value that arm could take, so it is left to the proof.
