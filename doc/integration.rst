@@ -460,6 +460,64 @@ Not checked
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
 
+Changes from release 1.2
+------------------------
+
+Release 1.3 is a new implementation of release 1.2 with a pool of spare
+cells in the base, so that a later change of function can be made in the
+metal layers alone (Mahaleb-CCD specification, section Spare cells). Ports,
+registers, function, latencies, outline, pins, pin order, macro placement
+and power grid are those of release 1.2. The figures come from the layout of
+commit 4dcef12 and its recorded sign-off, run r37, which ended SIGNOFF PASS;
+those of release 1.2 from its run r33.
+
+==============================  ===========================================================
+view                            change from release 1.2
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``        none, byte for byte; the DEF pin shapes are equal too
+``mahaleb_ccd.lef``             every pin and supply pin the same; obstructions follow the
+                                new routing
+``mahaleb_ccd_func.sdc``,       the same budgets; the ``clk`` reference register nearest the
+``mahaleb_ccd_shift.sdc``       mean clock arrival is ``u_coherence.product_c9[1][10]``, the
+                                ``pclk`` one ``u_apb.apb_prdata[19]``
+``mahaleb_ccd.v``,              new: 64 clusters of spare cells (1,792 cells named
+``mahaleb_ccd.gds``,            ``spare_c<cluster>_<kind>_<index>``, 256 of them scan flops)
+``mahaleb_ccd_<corner>.spef``   with their inputs on tie cells and their outputs unconnected,
+                                and a new placement, tree and routing for the rest
+``mahaleb_ccd_<corner>.lib``    new; the clock insertion is lower, below
+==============================  ===========================================================
+
+The spares must stay in the SoC's netlist as they are: a clean-up that
+removes unloaded cells, or a repair that resizes them, would leave the next
+metal-only change without its cells. Every spare is ``dont_touch`` in the
+block's database. The unused spare flops are outside the scan chains, which
+keep their release 1.2 lengths.
+
+==================================  ======================  ======================
+figure                              release 1.2             release 1.3
+==================================  ======================  ======================
+setup slack, SS, func               +8.044 ps               +10.939 ps
+hold slack, FF, func                +8.368 ps               +8.090 ps
+setup slack, SS, shift              +6,602 ps               +6,622 ps
+power, workload (estimate)          237.1 mW                237.0 mW
+static drop VDD, VSS (estimate)     1.03%, 1.34%            1.23%, 1.28%
+clk latency, skew (sign-off)        261.94, 35.20 ps        236.43, 35.77 ps
+port register skew (sign-off)       24.11 ps                20.87 ps
+clk flops and gates at SS, mean     259.1 ps                233.8 ps
+clk flops and gates at FF, mean     160.2 ps                140.7 ps
+SRAM clock pins from flop mean      15.9 ps SS, 12.6 FF     17.4 ps SS, 14.8 FF
+SRAM clock pin slew                 13.4 to 30.4 ps         13.3 to 30.8 ps
+model against flat, SS, TT, FF      -0.83, +0.41, +0.50 ps  +0.53, +0.55, -0.40 ps
+placed cells (sign-off count)       96,389                  97,398
+cell area                           14,346.3 um2            14,491.1 um2
+wire length                         652,067 um              660,415 um
+==================================  ======================  ======================
+
+The SoC must balance its clock to the new timing models: the insertion at
+SS falls by 25 ps. Release 1.2's tree had one level more, a second root
+buffer 114 um from the first, which release 1.3's tree does without (run
+record r36 to r39, clock insertion).
+
 Changes from release 1.1
 ------------------------
 

@@ -41,9 +41,12 @@ r29    whole sign-off of r28     8c874cf      +12.7     0         +6.2    -     
 r30    macro gate feed choice    8c874cf      +3.4      0         +6.6    -         0      94,102  14,186
 r31    SLVT macro gates          241934d      +7.0      0         +5.7    -         0      92,619  14,017
 r32    pins held, sign-off       0e53ddd      +8.0      0         +2.1    25        0      96,003  14,324
-r33    ECO hold margin, recorded f576b64      +8.0      0         +8.4    25        0      96,389  14,346
+r33    ECO hold, recorded        f576b64      +8.0      0         +8.4    25        0      96,389  14,346
 r34    clean clone, sign-off     f576b64      +8.0      0         +8.4    25        0      96,389  14,346
 r35    1.2 release sign-off      f576b64      +8.0      0         +8.4    -         0      96,389  14,346
+r36    1.3 layout, sign-off      4dcef12      +10.9     0         +8.1    25        0      97,398  14,491
+r37    sign-off, recorded        8ddb3c0      +10.9     0         +8.1    25        0      97,398  14,491
+r38    register gates centred    4dcef12      +5.7      0         +6.5    -         0      97,059  14,519
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -70,6 +73,12 @@ with the feed choice of the next commit's clock-tree stage in the working
 tree. ``runs/signoff.csv`` holds the figures of r33 beside those of r24 for
 ``mahaleb_ccd-eco1``, the release 1.1 configuration at commit a64493a.
 
+Rows r36 to r38 are release 1.3. r36 and r37 are sign-offs of one layout
+(the flow built it again, byte for byte, for r37); r38 gives the flow's own
+figures of a clock-tree trial that was not kept. ``runs/signoff.csv`` holds
+the figures of r37.
+
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
-r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst.
+r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
+r36_spares.rst.

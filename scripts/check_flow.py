@@ -46,7 +46,8 @@ def pending_keys(path):
 
 
 class Judge:
-    def __init__(self, path, figures, pending, listed):
+    def __init__(self, path, figures, pending, listed, prefix=""):
+        self.prefix = prefix
         self.path = path
         self.figures = figures
         self.pending = pending
@@ -64,6 +65,7 @@ class Judge:
         if self.missing(key):
             return
         row, passes, what = bar
+        row = self.prefix + row
         value = self.figures[key]
         if passes(value):
             print(f"ok   {key} {value:g}")
@@ -130,6 +132,7 @@ def main():
     parser.add_argument("--require", nargs="+", default=["setup_wns_ps", "hold_worst_ps", "router_violations", "slvt_pct", "limit_violations"])
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--row-prefix", default="", help="prefix of the pending rows that may list a miss, for a layout other than the base")
     parser.add_argument("figures")
     arguments = parser.parse_args()
 
@@ -138,7 +141,7 @@ def main():
         sys.exit(f"MISS no figures at {path}")
     figures = read_figures(path)
     listed = pending_keys(pathlib.Path(arguments.pending))
-    judge = Judge(path, figures, arguments.pending, listed)
+    judge = Judge(path, figures, arguments.pending, listed, arguments.row_prefix)
 
     if arguments.kind == "clocks":
         check_clocks(judge, arguments.clocks, arguments.corners)
