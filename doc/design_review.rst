@@ -218,6 +218,52 @@ new chip macro whose gate follows the correlator's request only, and the
 lower warp grid macro whose gate leaves out the register read. Each fails all
 twelve bench runs.
 
+Release 1.3 plan
+----------------
+
+The plan for release 1.3 (a pool of spare cells in a new implementation of
+release 1.2) and release 1.3.1 (a metal-only change on that base that adds
+the knot fallback count) was read by a reviewer with no part in it, hunting
+ordinary operation, limits and mode changes, and budgets. It found the SLVT
+share, the power, the utilization and the count of gated branches of release
+1.2 consistent. Rows S1 to S7 are its findings.
+
+====  ========  ============================================  ============================================  ================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ================================
+S1    serious   The count was to clear when a swath start     The count follows the tiles: at the knot      bench runs ``swath`` (a slow
+                takes effect. With the reference stream at    write of a swath's first tile, whose own      reference stream across a swath
+                a quarter rate, the first beat of the next    snapshot is row 0, column 0, the previous     start) and ``swath +seed=2``
+                swath's first tile is taken before the last   field takes the running count and the         (back-to-back swath starts);
+                tile of the swath writes its knots, so its    running field restarts from the tile's own    fault
+                fallbacks land in the next swath.             fallbacks.                                    ``fallback_boundary_at_commit``
+                                                                                                            fails both
+S2    serious   The nearest register leaf can be a gated      The ECO stage takes only leaves of ``clk``    equivalence of the ECO netlist
+                leaf or a ``pclk`` leaf, where a count flop   that no clock gate drives, traced back        (clock source of every register),
+                misses its loads or crosses domains           through buffers, two added flops a leaf at    clock arrival of the used flops at
+                unsynchronized; scan shift opens every gate,  most.                                         SS and FF beside the register mean
+                so the scan test passes.                                                                    (run r40)
+S3    medium    Spare flops placed before the scan stitch     The pool is placed after the stitch, which    scan shift test on both layouts
+                have a tied clock and stop it; placed after,  leaves ``spare_*`` out, and the scan rule     (256 unused spare flops left out,
+                240 flops stand outside the chains against    and the scan checks name the unused spare     then the 55 used ones in chain 7)
+                the rule that only the reset synchronizers'   flops. Used spare flops are stitched into
+                flops do.                                     a chain in metal.
+S4    medium    1,000 cells in 40 to 60 clusters give one or  Four flops and 22 gates a cluster, 1.86% of   spare check on the placed and
+                two cells of a type a cluster, and an 8-bit   the cells, the class of late fixes stated     routed layout (every logic cell
+                slice spans 4 to 8 clusters.                  per region.                                   within 24.1 um of a cluster; the
+                                                                                                            class within 52 um of the median
+                                                                                                            logic cell, not 40)
+S5    medium    With 8 bits a swath of three rows over water  16 bits for each field.                       not covered by a run: 65,535
+                reads 255, the same as one of 10,000.                                                       needs 32,768 tiles, which no
+                                                                                                            bench run reaches (open item)
+S6    minor     A read of the new address during a core       It ends with PSLVERR and reads 0, as          bench run ``reset_core``; fault
+                reset would end without PSLVERR.              TILE_COUNT does.                              ``fallback_reset_error_dropped``
+                                                                                                            fails it
+S7    minor     No sign-off kind judges that every other net  ``scripts/check_rerouted.py`` compares the    that check on the ECO layout, and
+                was held.                                     routing of every net of the base and the      on ``tests/cases/reroute_extra_net.py``,
+                                                              ECO DEF with the list of changed nets.        which it refuses
+====  ========  ============================================  ============================================  ================================
+
 Status
 ------
 
@@ -248,3 +294,15 @@ past its end. The RTL checks stay quiet from random start 1 through reset
 and catch both planted faults. The worst path groups are in the run record
 of r14 to r17, and scan_en reaches all 14,517 scan enable pins with 5,024 ps
 of slack at SS.
+
+S1, S3, S6 and S7 are covered as their rows say, on the release 1.3 layout
+(run r37) and the release 1.3.1 ECO layout (run r40): the twelve runs of the
+patched bench pass on the patched RTL, the boundary and reset faults fail
+the runs named, the scan shift test passes through all 16 chains on both
+layouts, and the rerouted nets are exactly the changed ones. S2 holds by the
+ECO stage's choice of leaves and by the equivalence proof of the ECO
+netlist, in which every register keeps its clock source. S4 is met for the
+reach (24.1 um) but not for the 40 um of the class, which lies at 52 um for
+the median logic cell, and release 1.3.1 itself needs two to three times the
+class (run record r40 and r41). S5 has no covering run, since 65,535 is out
+of reach of a bench run, and stands in the list of open items.

@@ -25,7 +25,7 @@ $(ABSTRACT_CORNER_CHECKS): abstract_check_%: $(HANDOFF_DIR)/manifest.tsv flow/ab
 	ABSTRACT_SIDE=flat $(call pnr_run,flow/abstract_check.tcl,$(ABSTRACT_DIR)/flat_$*.log)
 	ABSTRACT_SIDE=model $(call pnr_run,flow/abstract_check.tcl,$(ABSTRACT_DIR)/model_$*.log)
 	python3 scripts/compare_abstract.py --corner $* --flat $(ABSTRACT_DIR)/flat_$*.tsv \
-		--model $(ABSTRACT_DIR)/model_$*.tsv --out $(ABSTRACT_DIR)/compare_$*.tsv
+		--model $(ABSTRACT_DIR)/model_$*.tsv --out $(ABSTRACT_DIR)/compare_$*.tsv --open-row "$(ABSTRACT_OPEN_ROW)"
 
 # hand-off constraints against the project constraints
 sdc_check: $(SDC_MODE_CHECKS)

@@ -30,6 +30,8 @@ set spare_reach 25.0
 set spare_cluster_radius 2.5
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
+# a spare flop put to use joins a leaf of clk with at most this many others
+set eco_leaf_sinks 2
 set spare_mix {
     flop SDFHx1_ASAP7_75t_R 4
     nand2 NAND2x1_ASAP7_75t_L 3

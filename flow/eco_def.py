@@ -206,7 +206,9 @@ def splice(arguments):
     routed = {unescape(net_name(statement)): statement for statement in routed_statements}
     if set(routed) != changed:
         sys.exit(f'routed nets differ from the changed nets: {sorted(set(routed) ^ changed)[:10]}')
-    unrouted = [name for name, statement in routed.items() if '+ ROUTED' not in statement]
+    # a net left with one pin, such as a tie net whose spares were all put to use, has nothing to route
+    unrouted = [name for name, statement in routed.items()
+                if '+ ROUTED' not in statement and len(re.findall(r'\( \S+ \S+ \)', statement.split('+', 1)[0])) > 1]
     if unrouted:
         sys.exit(f'nets without wires after routing: {unrouted[:10]}')
     out = []

@@ -313,11 +313,14 @@ for group, boxes in group_boxes.items():
 added = []
 rerouted = set()
 if picture == "eco":
+    # the ECO's own cells: added cells, or the spares it put to use (third column of its spare report)
     with open(cells_report) as stream:
         for line in stream:
             words = line.split()
             if words[:1] == ["added"] and fnmatch.fnmatch(words[1], added_pattern):
                 added.append(words[1])
+            elif len(words) >= 3 and words[2].startswith("spare_"):
+                added.append(words[2])
     with open(rerouted_file) as stream:
         rerouted = {line.strip().replace("\\", "") for line in stream if line.strip()}
     found = [name for name in added if name in cell_boxes]
@@ -502,7 +505,8 @@ if picture in ("floorplan", "routed"):
     for row, (key, string) in enumerate(entries):
         legend_entry(key, string, die_width + 12, die_height - text_size - row * swatch * 1.5)
 else:
-    entries = [("added cells", "added cells, %d" % len(found)), ("rerouted nets", "rerouted nets, %d" % len(nets_drawn)), ("wires", "base layout")]
+    kind = "used spares" if found and found[0].startswith("spare_") else "added cells"
+    entries = [("added cells", "%s, %d" % (kind, len(found))), ("rerouted nets", "rerouted nets, %d" % len(nets_drawn)), ("wires", "base layout")]
     for column, (key, string) in enumerate(entries):
         legend_entry(key, string, column * 70, -7)
     add_text("labels", "%s after the ECO" % design, 0, die_height + 1.2 * text_size, text_size * 0.9, 0, pya.HAlign.HAlignLeft)

@@ -47,6 +47,9 @@ r35    1.2 release sign-off      f576b64      +8.0      0         +8.4    -     
 r36    1.3 layout, sign-off      4dcef12      +10.9     0         +8.1    25        0      97,398  14,491
 r37    sign-off, recorded        8ddb3c0      +10.9     0         +8.1    25        0      97,398  14,491
 r38    register gates centred    4dcef12      +5.7      0         +6.5    -         0      97,059  14,519
+r39    1.3 release sign-off      0f64e09      +10.9     0         +8.1    -         0      97,398  14,491
+r40    1.3.1 ECO on spares       this commit  -312.9    -8,112    +7.7    1         0      96,499  14,452
+r41    sign-off r40, recorded    this commit  -281      -         -       -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -73,7 +76,10 @@ with the feed choice of the next commit's clock-tree stage in the working
 tree. ``runs/signoff.csv`` holds the figures of r33 beside those of r24 for
 ``mahaleb_ccd-eco1``, the release 1.1 configuration at commit a64493a.
 
-Rows r36 to r38 are release 1.3. r36 and r37 are sign-offs of one layout
+Rows r36 to r39 are release 1.3, r40 and r41 release 1.3.1 (configuration
+``mahaleb_ccd-eco``, built by ``make eco_spares`` on the layout of r37; r40
+gives the flow's figures, its overflow that of the scratch global route of
+the changed nets). Rows r36 to r38 are release 1.3. r36 and r37 are sign-offs of one layout
 (the flow built it again, byte for byte, for r37); r38 gives the flow's own
 figures of a clock-tree trial that was not kept. ``runs/signoff.csv`` holds
 the figures of r37.
@@ -81,4 +87,4 @@ the figures of r37.
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
-r36_spares.rst.
+r36_spares.rst, r40_eco.rst.

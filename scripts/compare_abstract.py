@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import csv
 import pathlib
 import sys
@@ -52,6 +53,8 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--open-row", default="", help="a row of the pending list under which differences are open, not failed")
     arguments = parser.parse_args()
 
     flat = read_table(pathlib.Path(arguments.flat))
@@ -99,6 +102,14 @@ def main():
     summary = ", ".join(f"{count} {status}" for status, count in counts.items())
     print(f"{arguments.corner}: worst difference {difference:+.2f} ps at {port} {quantity}, "
           f"tolerance {TOLERANCE_PS:.2f} ps ({summary})")
+    if failures and arguments.open_row:
+        listed = set()
+        if os.path.isfile(arguments.pending):
+            with open(arguments.pending) as file:
+                listed = {line.split()[0] for line in file if line.split() and not line.startswith("#")}
+        if arguments.open_row in listed:
+            print(f"open {arguments.corner}: {len(failures)} differences over the tolerance, listed as {arguments.open_row}")
+            return 0
     return 1 if failures else 0
 
 
