@@ -48,8 +48,8 @@ r36    1.3 layout, sign-off      4dcef12      +10.9     0         +8.1    25    
 r37    sign-off, recorded        8ddb3c0      +10.9     0         +8.1    25        0      97,398  14,491
 r38    register gates centred    4dcef12      +5.7      0         +6.5    -         0      97,059  14,519
 r39    1.3 release sign-off      0f64e09      +10.9     0         +8.1    -         0      97,398  14,491
-r40    1.3.1 ECO on spares       this commit  -312.9    -8,112    +7.7    1         0      96,499  14,452
-r41    sign-off r40, recorded    this commit  -281      -         -       -         0      -       -
+r40    1.3.1 ECO on spares       6cf364a      -312.9    -8,112    +7.7    1         0      96,499  14,452
+r41    sign-off r40, recorded    6cf364a      -281      -         -       -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently

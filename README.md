@@ -19,62 +19,72 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
+| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | run r41 of `signoff/mahaleb_ccd_eco.toml`: SIGNOFF FAIL, 28 passed, slack and electrical failed (run before `signoff/pending` listed them), not signed off: setup missed by 281 ps at SS and the slew limit at 197 pins |
+| 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
 | 1.0 | 067dfe5 | first release | release run r20 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS |
 
 The repository holds no tags, so a release is named by its commit. Main
-builds release 1.2. An earlier release is rebuilt in a worktree of its
-commit, with its own build folder:
+builds release 1.3 and applies the release 1.3.1 ECO to it: `make final`
+builds the 1.3 layout, `make eco_spares` the 1.3.1 layout in
+`build/eco/`, and `make signoff` signs off both. An earlier release is
+rebuilt in a worktree of its commit, with its own build folder:
 
-    git worktree add ../mahaleb_ccd-1.1 a64493a
-    cd ../mahaleb_ccd-1.1 && make signoff
+    git worktree add ../mahaleb_ccd-1.2 f576b64
+    cd ../mahaleb_ccd-1.2 && make signoff
 
-At commit a64493a, `make signoff` rebuilds release 1.0 and applies the 1.1
-ECO to it, and signs off both (run r25, 67 minutes). At commit 067dfe5 it
-builds and signs off release 1.0 alone. The release 1.2 figures below come
-from the sign-off run r33 on commit f576b64, which the release run r35 and
-the clean-clone `make signoff` of run r34 repeated exactly, those of release 1.1 from its
-release run r26 and those of release 1.0 from its release run r20.
+At commit 0f64e09, `make signoff` builds and signs off release 1.3 alone,
+at commit f576b64 release 1.2, and at commit a64493a it rebuilds release
+1.0 and applies the 1.1 ECO to it. The release 1.3 figures below come from
+the recorded sign-off run r37 of that layout, which the release run r39
+repeated; those of release 1.3.1 from its sign-off run r41 and its flow
+(run r40); those of release 1.2 from its run r33.
 
 ## Targets and results
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | status |
+Release 1.3 meets every target; release 1.3.1 misses setup and the slew
+limit. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
+`doc/integration.rst`.
+
+| target | limit | release 1.2 | release 1.3 | release 1.3.1 | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +6.7 ps over SS, TT, FF, func and shift | +7.1 ps | +8.0 ps | met |
-| hold, 8 ps uncertainty, SS to FF | 0 ps | hold slack +6.4 ps | +6.4 ps | +8.4 ps | met |
-| APB clock, scan shift | 5 ns, 10 ns | included in the slack above | the same | the same | met |
-| port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | the same | the same | met |
-| slew, capacitance | Liberty limits | electrical check passes | the same | the same | met |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +8.0 ps over SS, TT, FF, func and shift | +10.9 ps | -281 ps at SS, -565 ps at TT (sign-off r41) | met by 1.3, missed by 1.3.1 |
+| hold, 8 ps uncertainty, SS to FF | 0 ps | +8.4 ps | +8.1 ps | +7.7 ps (flow) | met |
+| APB clock, scan shift | 5 ns, 10 ns | included in the slack above | the same | the same | met by 1.3 |
+| port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | the same | the same checks | met |
+| slew, capacitance | Liberty limits | electrical check passes | passes | 197 pins over the slew limit at SS | met by 1.3, missed by 1.3.1 |
 | tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | 1,064 | 1,064 | met |
-| window_latency_cycles | 22 | 21 (bench workload) | 21 | 21 | met |
-| read_latency_cycles | 1 | 1 (bench workload) | 1 | 1 | met |
-| port registers against the mean clock arrival | 30 ps | 12.6 ps (sign-off), 13.5 ps (clock report) | 12.5 ps, 13.4 ps | 24.1 ps, 23.6 ps | met |
-| SRAM clock pins against the mean register arrival, SS and FF | 30 ps | 20.0, 12.5 ps (clock report) | 20.0, 12.5 ps | 15.9, 12.6 ps | met |
-| slew at the SRAM clock pins | 9 to 227 ps (macro view) | not measured | not measured | 13.4 to 30.4 ps (clock report) | met |
-| clock skew, insertion delay | reported | clk: 26.1 ps skew, 221 ps insertion at SS (sign-off); 71 ps over flops and clock gates (clock report) | 26.0 ps, 221 ps; 71 ps | 35.2 ps, 262 ps; 120 ps over flops and gates, 35 ps over flops alone | recorded |
-| scan_en at the scan enables, shift mode at SS | 10 ns | arrives at 5,108 ps, slack 5,024 ps (clock report) | 5,109 ps, 5,022 ps | slack 5,989 ps | met |
-| SLVT share of cells | 28% | 27.00% | 27.04% | 21.64% | met |
-| outline | 1.3 : 1 less the NE keep-out, die area at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2, keep-out 64.4 by 66.1 um | the same (frozen check) | the same | met |
-| starting utilization | 62% | 61.51% at the floorplan (band 60 to 64%) | the same floorplan | 61.82% | met |
-| pins and pin order | unchanged from 1.0 | - | byte-equal | byte-equal, every LEF pin equal | met |
-| keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | the same check | the same check | met |
-| signal layers | M1 to M7 | routing check passes with top layer M7 | the same | the same | met |
-| withdrawn 256x64 shape | absent | kit set-up check on RTL, netlists, DEF, macro list and GDS | the same | the same | met |
+| window_latency_cycles | 22 | 21 | 21 | 21 | met |
+| read_latency_cycles | 1 | 1 | 1 | 1 | met |
+| port registers against the mean clock arrival | 30 ps | 24.1 ps (sign-off), 23.6 ps (clock report) | 20.9 ps, 20.3 ps | clocks check passes | met |
+| SRAM clock pins against the mean register arrival, SS and FF | 30 ps | 15.9, 12.6 ps (clock report) | 17.4, 14.8 ps | tree unchanged | met |
+| slew at the SRAM clock pins | 9 to 227 ps (macro view) | 13.4 to 30.4 ps | 13.3 to 30.8 ps | tree unchanged | met |
+| clock skew, insertion delay | reported | 35.2 ps, 262 ps (sign-off); 259.1 ps mean at SS (clock report) | 35.8 ps, 236 ps; 233.8 ps | used flops 11.1 ps SS, 7.3 ps FF from the register mean | recorded |
+| scan_en at the scan enables, shift mode at SS | 10 ns | slack 5,989 ps | slack 5,713 ps | used flops on one scan-enable net (slew over the limit) | met by 1.3 |
+| SLVT share of cells | 28% | 21.64% | 25.55% | 25.55% | met |
+| outline | 1.3 : 1 less the NE keep-out, at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2 | the same | frozen check | met |
+| starting utilization | 62% | 61.82% (band 60 to 64%) | 61.82%, 63.65% after placement | no cell changed | met |
+| pins and pin order | unchanged from 1.0 | byte-equal | byte-equal, DEF pin shapes equal | frozen check (pins, pin order) | met |
+| spare pool | about 60 clusters, 1.5% of cells, every logic cell within 25 um, 32 flops and 200 gates within 40 um | none | 64 clusters, 1,792 cells (1.86%), 24.1 um at most; the class within 52 um of the median logic cell | 709 spares used in 39 clusters | met but for the class radius |
+| metal-only change | base layers, M8 and M9 unchanged, only changed nets rerouted | - | - | frozen passes; GDS: only M1 to M7 and V1 to V6 changed; 924 nets rerouted, exactly the changed ones | met |
+| keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | the same | the same | met |
+| signal layers | M1 to M7 | routing check passes | the same | the same | met |
+| withdrawn 256x64 shape | absent | kit set-up check | the same | the same | met |
 | router DRC, opens, shorts | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (flow deck, pin trace) | clean | drc and lvs pass | the same | the same | met |
-| static IR drop per rail | 3% | 1.35% VDD, 1.13% VSS (estimate on SRAM abstracts) | the same (estimate) | 1.03% VDD, 1.34% VSS (estimate) | met |
-| power (workload) | 270 mW from release 1.2 | 352 mW, 279 mW of it in the macros (estimate) | 352.2 mW (estimate) | 237.1 mW, 165.5 mW in the macros (estimate) | met |
-| cells | about 76,000 | 80,470 synthesized, 92,850 placed | 82,342 resynthesized, 92,948 placed | 81,377 synthesized, 96,389 placed | recorded |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3%, 98.5% | 99.3%, 98.5% | met |
-| mutants | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | the same | 90% (27 of 30), 100% (20 of 20) | met, below 1.1 (see open items) |
-| planted faults | each fails its check | - | 4 of 4 | 10 of 10 | met |
+| DRC and LVS (flow deck, pin trace) | clean | pass | pass | pass | met |
+| static IR drop per rail | 3% | 1.03% VDD, 1.34% VSS (estimate) | 1.23%, 1.28% (estimate) | ir check passes (estimate) | met |
+| power (workload) | 270 mW | 237.1 mW (estimate) | 237.0 mW (estimate) | power goal passes (estimate) | met |
+| cells | about 76,000 | 81,377 synthesized, 96,389 placed | 81,377, 97,398 | none added, removed, moved or resized | recorded |
+| coverage | 90% lines and branches | 99.3%, 98.5% | 99.3%, 98.5% | coverage check passes on the patched bench | met |
+| mutants | 85% all, 70% control | 90% (27 of 30), 100% (20 of 20) | the same | mutants check passes | met |
+| planted faults | each fails its check | 10 of 10 | 10 of 10 | 4 of 4 (3 by the bench, saturation by its proof) | met |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | met |
-| equivalence, routed netlist against RTL | proved | proved with X values free, and the sign-off rtl check | proved against the 1.1 RTL | proved with X values free (36 s) | met |
-| timing models against the flat layout | 2 ps | -0.72 (SS), +0.55 (TT), +0.20 ps (FF) | +0.72, -0.56, +0.20 ps | -0.83, +0.41, +0.50 ps | met |
+| equivalence, routed netlist against RTL | proved | proved with X values free | sign-off equiv passes | proved with X values free against the patched RTL (31 s) | met |
+| timing models against the flat layout | 2 ps | -0.83, +0.41, +0.50 ps | +0.53, +0.55, -0.40 ps | up to 6.86 ps on five APB data inputs | met by 1.3, missed by 1.3.1 |
 
 Two figures are notes rather than targets. The requirements estimate about
-76,000 instances; the block has 81,377 synthesized and 96,389 placed cells,
+76,000 instances; the block has 81,377 synthesized and 97,398 placed cells (1,792 of them spares),
 and the planned size is taken as that measured count. The locked limits set
 their cell ceiling at 152,000, twice the estimate, because synthesis settings
 alone move the count by half. The power and static drop figures rest on the
@@ -101,11 +111,11 @@ enabled cycles in that run:
 | total | | | 352.2 | 237.1 |
 | of which leakage | | | 6.1 | 6.1 |
 
-The worst setup path of release 1.2 runs from a line-store macro's read data
-to the coherence delta register (`u_coherence.u_products1.u_macro` to
-`u_coherence.delta_c10[0][100]`, SS), and the worst hold path is a scan hop
-in the coherence normalizer (`u_coherence.g_lane[1].u_normalizer.s2_pn[4]`
-to `s2_pr[2]`, FF).
+The worst setup path of release 1.3 runs inside the correlator's
+normalizer (`u_correlator.u_normalizer.s4_p` to `s5_sa[12]`, SS), and the
+worst hold path is a scan hop at FF. Release 1.3's clock insertion is 25 ps
+below release 1.2's: release 1.2's tree had one level more, a second root
+buffer 114 um from the first (`make clock_trace`, run record r36 to r39).
 
 ## Exit criteria
 
@@ -127,7 +137,8 @@ to `s2_pr[2]`, FF).
 | `flow/` | kit set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | the project's own checks (floorplan rules, flow and clock figures, scan shift, reset X, RTL checks from a random start, pin order, hand-off views) |
 | `tools/` | the make include and synthesis script of the installed tools, with their versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration (`mahaleb_ccd.toml`) and the locked limits; the list of open items (`signoff/pending`) when there is one |
+| `signoff/` | sign-off configurations (`mahaleb_ccd.toml` for release 1.3, `mahaleb_ccd_eco.toml` for release 1.3.1) and the locked limits; the list of open items (`signoff/pending`) |
+| `eco/` | release 1.3.1: the patch to the RTL, specification, interface, bench and model, its constraints, the saturation proof and the release 1.3 DEF and GDS hashes |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that each project check is seen to fail on |
@@ -149,7 +160,9 @@ does not contain.
 | `make duty_count` | enable duty of every clock gate and macro in the RTL workload run, and the power it gives (`build/power/duty/`) |
 | `make power_table POWER_BEFORE=FOLDER` | power by group against an earlier sign-off folder |
 | `make pictures` | `doc/floorplan.png` and `doc/routed.png` |
-| `make signoff` | the whole sign-off, the project's checks and the hand-off views |
+| `make eco_spares` | the release 1.3.1 layout on the spares of the release 1.3 layout, in `build/eco/` (`make eco_checks` for its checks, `make eco_picture` for `doc/eco.png`) |
+| `make check_spares`, `make clock_trace` | the spare pool check, the clock insertion by sink group and level |
+| `make signoff` | the whole sign-off of both releases, the project's checks and the hand-off views |
 | `make ci` | the checks of every landing |
 
 The test command, as `.ci/run` calls it:
@@ -159,47 +172,55 @@ The test command, as `.ci/run` calls it:
 CI runs the function checks (lock, design, bench, coverage, mutants), the
 duty count, the flow to the final layout with its hand-off views, the early
 and layout checks of the sign-off, the scan, reset X and random-start tests,
-and the equivalence check. In a clean clone of commit f576b64 with an empty
-build folder, `make signoff` took 46 minutes (run r34) and `make ci` 27
-minutes (9 steps passed), at the default four threads for the layout and
-eight cores for the sign-off, with both running side by side.
+the equivalence check and the release 1.3.1 ECO flow with its flow figures.
+It leaves out the function checks and the equivalence of release 1.3.1, to
+stay near 30 minutes; `make signoff` runs them. The metal-only change needs
+the SMT solver z3 and NumPy, which `.ci/run` installs when they are missing.
+Times of the clean-clone `make signoff` and of CI at commit 6cf364a are in
+the run records (runs r42 and r43).
 
 ## Closed and open items
 
-Closed in release 1.2: the release 1.1 rule in the mainline with the locked
-testbench and reference model; a clock gate on each of the 36 single-port
-macros and on nine register groups loaded in under half the cycles, with
-the two groups that have a reset opened by it; the duty count before layout;
-the clock-tree stage and clock report finding the macro clock pins through
-their gates, within 30 ps of the register arrival at SS and FF and inside
-the macro view's slew range; every pin held at its release 1.0 place; the
-power goal of 270 mW in the sign-off configuration; six planted faults of
-the gate enables, each failing the bench; and the hand-off views with pins
-and pin order unchanged. The design review lists each finding of the
-release 1.2 plan with its check. Releases 1.1 and 1.0 closed what their
-commits' READMEs list.
+Closed in release 1.3 (commit 0f64e09, release run r39, SIGNOFF PASS): a
+pool of 1,792 spare cells in 64 clusters in the placement stage, tied, left
+out of the chains and `dont_touch`, with its check and bad-input case; the
+scan rule, scan test and clock report naming the unused spare flops; the
+layout with release 1.2's function, outline, pins, pin order, macro
+placement and power grid, every limit met, power 237.0 mW; the clock
+insertion traced (one tree level fewer than release 1.2) and a trial fix
+that raised it left out; the hand-off views with pins and pin order
+unchanged. The design review lists S1 to S7 with their checks.
 
-The list of open items (`signoff/pending`) is empty. What remains unchecked,
-weaker than before, or estimated:
+Release 1.3.1 (commit 6cf364a) is not signed off. Its ECO flow, the
+patch, the equivalence proof, the frozen check, the mask comparison, the
+rerouted-net check, the scan test through all chains and the four planted
+faults pass, but these stand in `signoff/pending`:
 
-- Mutants: 27 of 30 caught against 28 of 30 in release 1.1. Mutants 5 and 21
-  of the sequencer are the two that survived release 1.1 (there numbered 5
-  and 20). The new survivor, 17, holds one tile-buffer macro's gate enable
-  at 1, which clocks that macro in every cycle and changes only its power,
-  so no functional test can catch it; the sign-off's proof cuts out the
-  macro and leaves it a survivor rather than proved. The testbench is locked,
-  so no run was added for the two sequencer survivors.
+- Setup misses by 281 ps at SS and 565 ps at TT (sign-off run r41), and 197
+  pins break the slew limit. The change needs 384 gates and 55 flops on
+  spares, two to three times the class the pool was sized for; the two
+  AOI22 and two OAI22 a cluster spread it over 39 clusters, and the holding
+  register's spare multiplexer and the count's load enable add 10 to 20 x1
+  and buffer stages to single-cycle paths. The used flops' scan enables all
+  hang on one net. The count is pipelined with a multicycle path and the
+  holding register's select bounded by its handshake, in
+  `eco/fallback_count.sdc`, each with its reason.
+- The timing models of release 1.3.1 differ from its flat layout by up to
+  6.9 ps on five APB data inputs, over the 2 ps tolerance.
+
+What else remains unchecked, weaker or estimated:
+
+- The spare pool's class of 32 flops and 200 gates lies within 52 um of the
+  median logic cell, not 40 um, because the macros take half the core.
+- The saturation of FALLBACK_COUNT is proved by k-induction on the
+  sequencer alone, with the clock gates passing every edge; no bench run
+  reaches 65,535.
+- Mutants: 27 of 30; survivors 5 and 21 of the sequencer and 17, a macro
+  gate enable held at 1 that changes only power (as in release 1.2).
 - The crossings check passes with the reset pins' test-mode bypass listed as
-  "other", which the check does not verify. The equivalence and rtl checks
-  compare the functional mode only (scan_en and test_mode at 0), and the rtl
-  check covers part of the compare points with random cycles, not by proof.
-- The register gates' saving is an upper bound from release 1.1's power per
-  flop (1.3 mW in the duty count); the sign-off's sequential and clock
-  power fell by 2.0 mW together.
-- The SRAM macros are the kit's abstracts with typical-only timing views, so
-  timing through them, power and IR drop are estimates, and their cells are
-  empty in the GDS.
-- The timing models cover the functional mode only, and read the reset pins'
-  slack too large by about the clock insertion (listed exceptions of the
-  model check); `doc/integration.rst` gives what else the hand-off was not
-  checked for, and what changed from release 1.1.
+  "other", which it does not verify; equivalence and rtl compare the
+  functional mode only.
+- The SRAM macros are the kit's abstracts with typical-only timing, so
+  timing through them, power and IR drop are estimates.
+- The timing models cover the functional mode only; `doc/integration.rst`
+  gives what else the hand-off was not checked for.
