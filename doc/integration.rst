@@ -460,6 +460,37 @@ Not checked
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
 
+Changes from release 1.3
+------------------------
+
+Release 1.3.1 adds FALLBACK_COUNT, a read-only register at 0x048 that the
+core serves (its function is in the release's patched interface, built
+into ``build/eco/src/doc/interface.rst``), as a metal-only change on the
+spares of the release 1.3 layout. Release 1.3.1 is not signed off: setup
+misses by 281 ps at SS and 197 pins break the slew limit (run r41), so its
+views are for the SoC's trial integration only.
+
+==============================  ===========================================================
+view                            change from release 1.3
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``,       none; pins, pin order and outline pass the frozen check
+``mahaleb_ccd.lef``
+``mahaleb_ccd.gds``             M1 to M7 and V1 to V6 only; every base layer, every cell
+                                instance, M8 and M9 equal (``scripts/compare_gds_layers.py``)
+``mahaleb_ccd.v``               709 spares rewired (55 flops in scan chain 7), no cell
+                                added, removed, moved or resized; 924 nets rerouted
+``mahaleb_ccd_func.sdc``        adds ``eco/fallback_count.sdc``: a three-cycle path into
+                                the count's next value, a three-period bound from the
+                                transfer registers into the holding register, and no setup
+                                check from ``rst_n`` into the holding register
+``mahaleb_ccd_<corner>.lib``    new; the models differ from the flat layout by up to 6.9 ps
+                                on five APB data inputs, over the 2 ps tolerance
+==============================  ===========================================================
+
+The clock tree is the release 1.3 tree with two added flops at most on 55
+ungated ``clk`` leaves; the used flops' clocks arrive within 11.1 ps (SS) and
+7.3 ps (FF) of the mean register arrival (run r40).
+
 Changes from release 1.2
 ------------------------
 
