@@ -5,6 +5,8 @@ export TOP = mahaleb_ccd
 export THREADS
 export SYNTH_EFFORT
 export PYTHONDONTWRITEBYTECODE = 1
+# the ECO placer breaks ties in a fixed order, and no script may depend on string hashing
+export PYTHONHASHSEED = 0
 
 BUILD = build
 KIT = $(BUILD)/kit

@@ -877,7 +877,7 @@ def place(arguments):
                 assigned[name] = (spare[0], spare[2], spare[3], spare[1])
                 used.add(spare[0])
                 placed_any = True
-                for other in sorted(neighbours[name], key=lambda other: math.hypot(position[other][0] - cx, position[other][1] - cy)):
+                for other in sorted(neighbours[name], key=lambda other: (math.hypot(position[other][0] - cx, position[other][1] - cy), other)):
                     if other not in assigned and other not in seen:
                         seen.add(other)
                         queue.append(other)
@@ -892,7 +892,7 @@ def place(arguments):
 
     def cost(names):
         total = 0.0
-        for net in {net for name in names for net in cell_nets[name]}:
+        for net in sorted({net for name in names for net in cell_nets[name]}):
             total += net_weight[net] * half_perimeter(net_points(net))
         return total
 
