@@ -212,7 +212,7 @@ eco_saturation: $(ECO_SRC)/applied
 	mkdir -p $(ECO_DIR)/saturation
 	cp $(ECO_SRC)/rtl/ccd_pkg.sv $(ECO_SRC)/rtl/ccd_clock_gate.sv $(ECO_SRC)/rtl/ccd_sequencer.sv \
 		eco/fallback_saturation.sv eco/fallback_saturation.sby $(ECO_DIR)/saturation/
-	cd $(ECO_DIR)/saturation && sby -f fallback_saturation.sby > sby.log 2>&1 \
+	@cd $(ECO_DIR)/saturation && sby -f fallback_saturation.sby > sby.log 2>&1 \
 		|| { tail -n 4 sby.log; echo "eco_saturation: the saturation of FALLBACK_COUNT is not proved"; exit 1; }
 	@tail -n 2 $(ECO_DIR)/saturation/sby.log
 

@@ -122,4 +122,4 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fallback_no_saturation.patch"
 command = "make eco_saturation"
-says = "not proved"
+says = "is not proved"
