@@ -467,7 +467,7 @@ Release 1.3.1 adds FALLBACK_COUNT, a read-only register at 0x048 that the
 core serves (its function is in the release's patched interface, built
 into ``build/eco/src/doc/interface.rst``), as a metal-only change on the
 spares of the release 1.3 layout. Release 1.3.1 is not signed off: setup
-misses by 281 ps at SS and 197 pins break the slew limit (run r41), so its
+misses by 657 ps at SS and 230 pins break the slew limit (run r44), so its
 views are for the SoC's trial integration only.
 
 ==============================  ===========================================================

@@ -1,5 +1,5 @@
-r40 and r41: release 1.3.1, the fallback count on spares
-========================================================
+r40 to r44: release 1.3.1, the fallback count on spares
+=======================================================
 
 Release 1.3.1 adds FALLBACK_COUNT (Mahaleb-CCD specification, section
 Fallback count, in ``eco/fallback_count.patch``) as a metal-only change on
@@ -120,3 +120,26 @@ from the flat layout on five APB data inputs. The saturation at 65,535,
 which no bench run reaches, is proved on the patched sequencer instead
 (``make eco_saturation``, k-induction); the fault that drops it leaves that
 proof undecided, and stands among the sign-off faults with this command.
+
+Repeatability (r42 to r44)
+--------------------------
+
+``make signoff`` in a clean clone of commit 6cf364a (run r42) placed the
+patch on 726 spares where r40 had 709: the placer's annealing summed over a
+set of nets, and ordered equally near neighbours, in the order of Python's
+string hashing, which changes from process to process. Commit deef7cb sorts
+both and fixes ``PYTHONHASHSEED`` for every script; two runs with different
+hash seeds then wrote the same placement. The flow of the repeatable
+placement (r44) is worse than r40's, which no later run can reproduce:
+
+==============================  ============  ============
+figure (flow, SS)               r40           r44
+==============================  ============  ============
+spares used (clusters)          709 (39)      733 (42)
+setup WNS, TNS (ps)             -313, -8112   -681, -18438
+pins over a limit               194           215
+hold (ps)                       +7.7          +7.8
+==============================  ============  ============
+
+CI at commit 6cf364a (run r43, ``.ci/run`` with an empty HOME) passed 10
+steps of 10 in 28.6 minutes, the ECO flow among them.

@@ -50,6 +50,9 @@ r38    register gates centred    4dcef12      +5.7      0         +6.5    -     
 r39    1.3 release sign-off      0f64e09      +10.9     0         +8.1    -         0      97,398  14,491
 r40    1.3.1 ECO on spares       6cf364a      -312.9    -8,112    +7.7    1         0      96,499  14,452
 r41    sign-off r40, recorded    6cf364a      -281      -         -       -         0      -       -
+r42    clean clone, sign-off     6cf364a      -343      -         -       -         0      -       -
+r43    CI, empty HOME            6cf364a      -         -         -       -         -      -       -
+r44    repeatable ECO, recorded  deef7cb      -657      -18,438   +7.8    -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -76,7 +79,8 @@ with the feed choice of the next commit's clock-tree stage in the working
 tree. ``runs/signoff.csv`` holds the figures of r33 beside those of r24 for
 ``mahaleb_ccd-eco1``, the release 1.1 configuration at commit a64493a.
 
-Rows r36 to r39 are release 1.3, r40 and r41 release 1.3.1 (configuration
+Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
+also rebuilt and checked release 1.3) (configuration
 ``mahaleb_ccd-eco``, built by ``make eco_spares`` on the layout of r37; r40
 gives the flow's figures, its overflow that of the scratch global route of
 the changed nets). Rows r36 to r38 are release 1.3. r36 and r37 are sign-offs of one layout

@@ -21,17 +21,17 @@ mahaleb_ccd-eco,bench_window_latency_cycles,21
 mahaleb_ccd-eco,cell_area_um2,14491.1
 mahaleb_ccd-eco,core_area_um2,50078
 mahaleb_ccd-eco,die_area_um2,51057.9
-mahaleb_ccd-eco,excepted_endpoints,1546
+mahaleb_ccd-eco,excepted_endpoints,1590
 mahaleb_ccd-eco,exceptions,19
-mahaleb_ccd-eco,hold_slack_ns,0.007734
+mahaleb_ccd-eco,hold_slack_ns,0.007738
 mahaleb_ccd-eco,max_delays_ns,17.836
 mahaleb_ccd-eco,multicycles,5
 mahaleb_ccd-eco,period_ns,0.709
-mahaleb_ccd-eco,power_mw,236.983
-mahaleb_ccd-eco,setup_slack_ns,-0.565157
-mahaleb_ccd-eco,synth_cells,81976
+mahaleb_ccd-eco,power_mw,236.986
+mahaleb_ccd-eco,setup_slack_ns,-0.656956
+mahaleb_ccd-eco,synth_cells,80963
 mahaleb_ccd-eco,timed_endpoints,64850
-mahaleb_ccd-eco,wire_length_um,693545
+mahaleb_ccd-eco,wire_length_um,696873
 mahaleb_ccd-eco1,bench_read_latency_cycles,1
 mahaleb_ccd-eco1,bench_tile_cycles,1064
 mahaleb_ccd-eco1,bench_window_latency_cycles,21

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | run r41 of `signoff/mahaleb_ccd_eco.toml`: SIGNOFF FAIL, 28 passed, slack and electrical failed (run before `signoff/pending` listed them), not signed off: setup missed by 281 ps at SS and the slew limit at 197 pins |
+| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r44 of `signoff/mahaleb_ccd_eco.toml` on the build of deef7cb: not signed off, setup missed by 657 ps at SS and the slew limit at 230 pins (open), and the saturation fault misread (fixed in 647061e) |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
@@ -38,8 +38,9 @@ At commit 0f64e09, `make signoff` builds and signs off release 1.3 alone,
 at commit f576b64 release 1.2, and at commit a64493a it rebuilds release
 1.0 and applies the 1.1 ECO to it. The release 1.3 figures below come from
 the recorded sign-off run r37 of that layout, which the release run r39
-repeated; those of release 1.3.1 from its sign-off run r41 and its flow
-(run r40); those of release 1.2 from its run r33.
+repeated; those of release 1.3.1 from its recorded sign-off run r44 of
+commit deef7cb and the flow of that run; those of release 1.2 from its run
+r33.
 
 ## Targets and results
 
@@ -49,11 +50,11 @@ limit. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
 
 | target | limit | release 1.2 | release 1.3 | release 1.3.1 | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +8.0 ps over SS, TT, FF, func and shift | +10.9 ps | -281 ps at SS, -565 ps at TT (sign-off r41) | met by 1.3, missed by 1.3.1 |
-| hold, 8 ps uncertainty, SS to FF | 0 ps | +8.4 ps | +8.1 ps | +7.7 ps (flow) | met |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +8.0 ps over SS, TT, FF, func and shift | +10.9 ps | -657 ps at SS, -274 ps at TT, -48 ps at FF (sign-off r44) | met by 1.3, missed by 1.3.1 |
+| hold, 8 ps uncertainty, SS to FF | 0 ps | +8.4 ps | +8.1 ps | +7.8 ps (flow) | met |
 | APB clock, scan shift | 5 ns, 10 ns | included in the slack above | the same | the same | met by 1.3 |
 | port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | the same | the same checks | met |
-| slew, capacitance | Liberty limits | electrical check passes | passes | 197 pins over the slew limit at SS | met by 1.3, missed by 1.3.1 |
+| slew, capacitance | Liberty limits | electrical check passes | passes | 230 pins over the slew limit at SS (r44) | met by 1.3, missed by 1.3.1 |
 | tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | 1,064 | 1,064 | met |
 | window_latency_cycles | 22 | 21 | 21 | 21 | met |
 | read_latency_cycles | 1 | 1 | 1 | 1 | met |
@@ -66,7 +67,7 @@ limit. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
 | outline | 1.3 : 1 less the NE keep-out, at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2 | the same | frozen check | met |
 | starting utilization | 62% | 61.82% (band 60 to 64%) | 61.82%, 63.65% after placement | no cell changed | met |
 | pins and pin order | unchanged from 1.0 | byte-equal | byte-equal, DEF pin shapes equal | frozen check (pins, pin order) | met |
-| spare pool | about 60 clusters, 1.5% of cells, every logic cell within 25 um, 32 flops and 200 gates within 40 um | none | 64 clusters, 1,792 cells (1.86%), 24.1 um at most; the class within 52 um of the median logic cell | 709 spares used in 39 clusters | met but for the class radius |
+| spare pool | about 60 clusters, 1.5% of cells, every logic cell within 25 um, 32 flops and 200 gates within 40 um | none | 64 clusters, 1,792 cells (1.86%), 24.1 um at most; the class within 52 um of the median logic cell | 733 patch cells on spares in 42 clusters | met but for the class radius |
 | metal-only change | base layers, M8 and M9 unchanged, only changed nets rerouted | - | - | frozen passes; GDS: only M1 to M7 and V1 to V6 changed; 924 nets rerouted, exactly the changed ones | met |
 | keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | the same | the same | met |
 | signal layers | M1 to M7 | routing check passes | the same | the same | met |
@@ -176,8 +177,14 @@ the equivalence check and the release 1.3.1 ECO flow with its flow figures.
 It leaves out the function checks and the equivalence of release 1.3.1, to
 stay near 30 minutes; `make signoff` runs them. The metal-only change needs
 the SMT solver z3 and NumPy, which `.ci/run` installs when they are missing.
-Times of the clean-clone `make signoff` and of CI at commit 6cf364a are in
-the run records (runs r42 and r43).
+In a clean clone of commit 6cf364a, `make signoff` ran 75 minutes (run
+r42): release 1.3 ended SIGNOFF PASS with every project check and the
+hand-off views passing, and release 1.3.1 ended SIGNOFF FAIL on its open
+items, its record (the placement did not repeat, since fixed in deef7cb)
+and the saturation fault (the make recipe echoed the fault's message,
+fixed in 647061e). No clean clone of the later commits was run. `make ci`
+at 6cf364a passed 10 steps of 10 in 28.6 minutes with an empty HOME (run
+r43).
 
 ## Closed and open items
 
@@ -196,8 +203,11 @@ patch, the equivalence proof, the frozen check, the mask comparison, the
 rerouted-net check, the scan test through all chains and the four planted
 faults pass, but these stand in `signoff/pending`:
 
-- Setup misses by 281 ps at SS and 565 ps at TT (sign-off run r41), and 197
-  pins break the slew limit. The change needs 384 gates and 55 flops on
+- Setup misses by 657 ps at SS, 274 ps at TT and 48 ps at FF (recorded
+  sign-off run r44), and 230 pins break the slew limit. An earlier
+  placement (run r41) missed by 281 ps; it depended on Python's string
+  hashing and could not be repeated, so the placer now breaks ties in a
+  fixed order (commit deef7cb). The change needs 384 gates and 55 flops on
   spares, two to three times the class the pool was sized for; the two
   AOI22 and two OAI22 a cluster spread it over 39 clusters, and the holding
   register's spare multiplexer and the count's load enable add 10 to 20 x1
