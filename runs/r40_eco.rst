@@ -141,5 +141,16 @@ pins over a limit               194           215
 hold (ps)                       +7.7          +7.8
 ==============================  ============  ============
 
+The recorded sign-off of that layout (r44, ``signoff run
+signoff/mahaleb_ccd_eco.toml --record`` with the working tree of commit
+647061e) ended SIGNOFF OPEN with 28 checks passed: slack (-657 ps at SS,
+-274 at TT, -48 at FF, 67 endpoints at SS) and electrical (230 pins over
+the slew limit at SS, and 8 APB address ports that meet the spare logic
+without a buffer) open; faults 4 of 4, mutants, equivalence, frozen and
+bench passed; record not applicable (figures written to runs/signoff.csv,
+not compared). Every failing path at SS starts at the core reset
+synchronizer, which the patch took before the reset tree and buffered
+again across the die.
+
 CI at commit 6cf364a (run r43, ``.ci/run`` with an empty HOME) passed 10
 steps of 10 in 28.6 minutes, the ECO flow among them.

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r44 of `signoff/mahaleb_ccd_eco.toml` on the build of deef7cb: not signed off, setup missed by 657 ps at SS and the slew limit at 230 pins (open), and the saturation fault misread (fixed in 647061e) |
+| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r44 of `signoff/mahaleb_ccd_eco.toml` on the build of deef7cb: not signed off, SIGNOFF OPEN, 28 passed: setup missed by 657 ps at SS and the slew limit at 230 pins (open); faults 4 of 4 and mutants pass |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
