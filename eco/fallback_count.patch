@@ -81,7 +81,7 @@
  EVENTS clear and a new event in one cycle    the new event stays set
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -193,6 +193,44 @@
+@@ -193,6 +193,54 @@
  The knots of a tile are written once both streams have ended the tile, and
  only after the pass of the previous tile has loaded its knots.
  
@@ -115,30 +115,30 @@
 +its knots. After a reset both fields are 0, so the previous field of the
 +first swath reads 0.
 +
-+The holding register of the APB slave takes the count directly when the
-+request's address is FALLBACK_COUNT, and the core's read answer otherwise.
++The core answers a FALLBACK_COUNT read with the count, in the cycle of the
++request as it answers TILE_COUNT, and the APB slave's holding register takes
++that answer as it takes any other.
 +
 +The running field holds at 65,535 rather than wrapping, so a long swath over
 +water reads as saturated and not as a small count. 16 bits hold 256 full
 +rows of 64 tiles with both knots fallen back. ``rst_n`` clears both fields,
 +and ``presetn`` leaves them.
 +
++Both fields load in the fourth core cycle after the knot write. Four
++registers decide each load a cycle ahead (take the next count or hold the
++running field; take the running count or hold the previous field), so that
++every field bit takes its input one gate after them; the previous field's
++two follow a three-stage shift of the first-tile knot writes of their own. The synchronized core
++reset holds the four low, and so clears both fields, from the cycle after it
++rises to the cycle after it falls; it lasts several cycles for any ``rst_n``
++pulse, and no APB read reaches the fields while it is high.
++
  Warp grid and warp
  ------------------
  
 --- a/rtl/ccd_apb.sv
 +++ b/rtl/ccd_apb.sv
-@@ -30,7 +30,8 @@
-   output logic [EVENT_BITS-1:0] cmd_clear,
-   output logic [9:0]            cmd_address,
-   input  logic                  cmd_done,
--  input  logic [31:0]           cmd_rdata
-+  input  logic [31:0]           cmd_rdata,
-+  input  logic [31:0]           fallback_count
- );
- 
-   localparam logic [31:0] ID_VALUE = 32'h4D43_4344;
-@@ -39,6 +40,8 @@
+@@ -39,6 +39,8 @@
    localparam logic [1:0] CMD_CLEAR = 2'd1;
    localparam logic [1:0] CMD_READ = 2'd2;
  
@@ -147,7 +147,7 @@
    typedef enum logic [1:0] {
      APB_IDLE,
      APB_WAIT_IDLE,
-@@ -86,6 +89,7 @@
+@@ -86,6 +88,7 @@
    logic                  hit_event_enable;
    logic                  hit_tile_count;
    logic                  hit_latency;
@@ -155,7 +155,7 @@
    logic                  hit_knot;
    logic                  needs_core;
    logic                  unmapped;
-@@ -153,17 +157,18 @@
+@@ -153,17 +156,18 @@
    assign hit_event_enable = word_aligned && (word == 10'h00D);
    assign hit_tile_count = word_aligned && (word == 10'h010);
    assign hit_latency = word_aligned && (word == 10'h011);
@@ -176,7 +176,7 @@
      end
    end
  
-@@ -218,6 +223,11 @@
+@@ -218,6 +222,11 @@
                apb_prdata <= '0;
              end else if (needs_core) begin
                state <= APB_WAIT_IDLE;
@@ -188,28 +188,17 @@
              end else begin
                state <= APB_DONE;
                apb_pready <= 1'b1;
-@@ -353,7 +363,7 @@
-   );
- 
-   always_ff @(posedge hold_clk) begin
--    hold_q <= cmd_rdata;
-+    hold_q <= (xfer_address == FALLBACK_WORD) ? fallback_count : cmd_rdata;
-   end
- 
-   assign cmd_kind = xfer_kind;
 --- a/rtl/ccd_sequencer.sv
 +++ b/rtl/ccd_sequencer.sv
-@@ -75,7 +75,8 @@
-   input  logic [EVENT_BITS-1:0]    cmd_clear,
-   input  logic [9:0]               cmd_address,
-   output logic                     cmd_done,
--  output logic [31:0]              cmd_rdata
-+  output logic [31:0]              cmd_rdata,
-+  output logic [31:0]              fallback_count
- );
+@@ -83,6 +83,7 @@
+   localparam logic [1:0] CMD_READ = 2'd2;
  
-   localparam logic [1:0] CMD_COMMIT = 2'd0;
-@@ -173,6 +174,18 @@
+   localparam logic [9:0] LATENCY_WORD = 10'h011;
++  localparam logic [9:0] FALLBACK_WORD = 10'h012;
+ 
+   typedef enum logic [1:0] {
+     PASS_IDLE,
+@@ -173,6 +174,25 @@
    logic [7:0]  window_latency;
    logic [31:0] tile_count;
  
@@ -224,11 +213,18 @@
 +  logic [16:0] fallback_sum;
 +  logic [15:0] fallback_running;
 +  logic [15:0] fallback_swath;
++  logic [31:0] fallback_count;
++  logic [1:0]  fallback_first_slot;
++  logic [2:0]  fallback_first_steps;
++  logic        fallback_load;
++  logic        fallback_keep_running;
++  logic        fallback_move;
++  logic        fallback_keep_swath;
 +
    logic [EVENT_BITS-1:0] event_set;
    logic [EVENT_BITS-1:0] event_clear;
  
-@@ -580,6 +593,72 @@
+@@ -580,6 +600,93 @@
      end
    end
  
@@ -240,7 +236,14 @@
 +  // a pass apart, since a tile's knots wait for the previous pass to load its own, and the check below
 +  // holds the bench to sixteen cycles at least.
 +  assign knot_fallbacks = 2'(!knot_upper[49]) + 2'(!knot_lower[49]);
-+  assign swath_first = !snap_previous[knot_parity] && (snap_column[knot_parity] == '0);
++  // the first-tile test of each slot is registered, from its snapshot, which holds still from the tile's
++  // start to its knot write; the check below holds every bench run to that
++  always_ff @(posedge clk) begin
++    fallback_first_slot[0] <= !snap_previous[0] && (snap_column[0] == '0);
++    fallback_first_slot[1] <= !snap_previous[1] && (snap_column[1] == '0);
++  end
++
++  assign swath_first = fallback_first_slot[knot_parity];
 +  assign fallback_sum = 17'(fallback_running) + 17'(fallback_knots);
 +
 +  always_ff @(posedge clk) begin
@@ -262,16 +265,29 @@
 +    end
 +  end
 +
++  // both fields are loaded in the cycle of fallback_steps[3], as decided a cycle ahead in registers of
++  // their own, so that each field bit takes its input one gate after them: fallback_load or
++  // fallback_keep_running picks the running field's next count or its own value, fallback_move or
++  // fallback_keep_swath the swath field's running count or its own value. rst holds all four low, and
++  // with them both fields, from the cycle after it rises until the cycle after it falls.
++  // fallback_first_steps follows fallback_steps for the knot writes of a swath's first tile, so that the
++  // swath field's load registers take a register of their own and not the first-tile flag, whose fanout
++  // serves the next count
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      fallback_running <= '0;
-+      fallback_swath <= '0;
-+    end else if (fallback_steps[3]) begin
-+      if (fallback_first) begin
-+        fallback_swath <= fallback_running;
-+      end
-+      fallback_running <= fallback_next;
++      fallback_first_steps <= '0;
++    end else begin
++      fallback_first_steps <= {fallback_first_steps[1:0], knot_take && swath_first};
 +    end
++    fallback_load <= !rst && fallback_steps[2];
++    fallback_keep_running <= !rst && !fallback_steps[2];
++    fallback_move <= !rst && fallback_first_steps[2];
++    fallback_keep_swath <= !rst && !fallback_first_steps[2];
++  end
++
++  always_ff @(posedge clk) begin
++    fallback_running <= (fallback_load ? fallback_next : '0) | (fallback_keep_running ? fallback_running : '0);
++    fallback_swath <= (fallback_move ? fallback_running : '0) | (fallback_keep_swath ? fallback_swath : '0);
 +  end
 +
 +  assign fallback_count = {fallback_swath, fallback_running};
@@ -295,42 +311,28 @@
 +  always_ff @(posedge clk) begin
 +    if (fallback_armed && !rst) begin
 +      assert (!(knot_take && fallback_gap != '0));
++      assert (!knot_take || swath_first == (!snap_previous[knot_parity] && (snap_column[knot_parity] == '0)));
 +    end
 +  end
 +
    // event flags
    always_comb begin
      event_set = '0;
---- a/rtl/mahaleb_ccd.sv
-+++ b/rtl/mahaleb_ccd.sv
-@@ -170,6 +170,7 @@
-   logic [9:0]   cmd_address;
-   logic         cmd_done;
-   logic [31:0]  cmd_rdata;
-+  logic [31:0]  fallback_count;
- 
-   // scan chains are stitched after synthesis
-   assign scan_out = '0;
-@@ -396,7 +397,8 @@
-     .cmd_clear         (cmd_clear),
-     .cmd_address       (cmd_address),
-     .cmd_done          (cmd_done),
--    .cmd_rdata         (cmd_rdata)
-+    .cmd_rdata         (cmd_rdata),
-+    .fallback_count    (fallback_count)
-   );
- 
-   // pixel pipeline
-@@ -527,7 +529,8 @@
-     .cmd_clear           (cmd_clear),
-     .cmd_address         (cmd_address),
-     .cmd_done            (cmd_done),
--    .cmd_rdata           (cmd_rdata)
-+    .cmd_rdata           (cmd_rdata),
-+    .fallback_count      (fallback_count)
-   );
- 
- endmodule
+@@ -650,7 +757,13 @@
+           cmd_done = 1'b1;
+         end else if (cmd_start && cmd_kind == CMD_READ && !cmd_address[9]) begin
+           cmd_done = 1'b1;
+-          cmd_rdata = (cmd_address == LATENCY_WORD) ? {pass_interval, window_latency, read_latency} : tile_count;
++          if (cmd_address == LATENCY_WORD) begin
++            cmd_rdata = {pass_interval, window_latency, read_latency};
++          end else if (cmd_address == FALLBACK_WORD) begin
++            cmd_rdata = fallback_count;
++          end else begin
++            cmd_rdata = tile_count;
++          end
+         end
+       end
+       SERVE_FREEZE: begin
 --- a/tb/ccd_ref_model.sv
 +++ b/tb/ccd_ref_model.sv
 @@ -247,6 +247,10 @@
