@@ -631,7 +631,10 @@ input is tied to its own cluster's ``TIELO`` or ``TIEHI`` cell, flop clock,
 scan enable, scan input and data pins to ``TIELO``, so the tree builder and
 the scan stitch never take them. Outputs are left unconnected. A spare
 put to use by a metal-only change is clocked from an ungated ``clk`` leaf,
-at most two added sinks a leaf, and stitched into a scan chain in metal.
+at most two added sinks a leaf, takes the scan-enable net of the base scan
+flop nearest it (a branch of ``scan_en``'s buffer tree, two added flops a
+net at most), and is stitched in metal into the ``clk`` chain link whose
+first flop lies nearest it.
 
 Power grid
 ----------

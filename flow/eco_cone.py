@@ -564,21 +564,152 @@ def find(arguments):
             forced_built[key] = local
         return forced_built[key]
 
+    # rectification further in: with the select active, the target may equal its base cone with one input
+    # pin of a gate near it taking a new register's value, so that the multiplexer sits on that pin and the
+    # base path through the gate's other pins keeps its timing
+    def rectify(target_net, base_net, select, active):
+        sources = []
+        seen = {target_net}
+        queue = [target_net]
+        while queue and len(seen) < arguments.cone_limit:
+            net = queue.pop(0)
+            if net in new_outputs:
+                sources.append(net)
+                continue
+            if net not in patched.gates:
+                continue
+            for _, other in gate_inputs(net):
+                if other not in seen:
+                    seen.add(other)
+                    queue.append(other)
+        if not sources:
+            return None
+        # only gates whose output reaches the target alone, so that no other load sees the change
+        pins = []
+        level = [base_net]
+        for depth in range(arguments.rectify_depth):
+            following = []
+            for net in level:
+                if net not in base.gates or len(base.loads.get(net, [])) != 1:
+                    continue
+                name = base.gates[net][0]
+                master, cell_pins = base.instances[name]
+                # the pins of one gate on one net change together
+                by_net = {}
+                for pin, other in sorted(cell_pins.items()):
+                    if base.liberty[master]['pins'].get(pin, (None, None))[0] == 'input':
+                        by_net.setdefault(other, []).append(pin)
+                for other, net_pins in sorted(by_net.items()):
+                    pins.append((name, ','.join(net_pins), other))
+                    following.append(other)
+            level = following
+        # the deepest pin that takes the change, nearest the data's own register and off the paths of the
+        # selects that the gates after it apply
+        found = None
+        for name, pin, other in reversed(pins):
+            if found is not None:
+                break
+            saved = base.instances[name]
+            for source in sorted(sources):
+                for inverted in (False, True):
+                    cell_pins = dict(saved[1])
+                    for one in pin.split(','):
+                        cell_pins[one] = 'eco_rectify_in'
+                    base.instances[name] = (saved[0], cell_pins)
+                    if inverted:
+                        base.instances['eco_rectify_inv'] = ('INVx1_ASAP7_75t_R', {'A': 'eco_rectify_source', 'Y': 'eco_rectify_in'})
+                        base.gates['eco_rectify_in'] = ('eco_rectify_inv', 'Y', None)
+                        base.sources['eco_rectify_source'] = patched.sources[source]
+                    else:
+                        base.sources['eco_rectify_in'] = patched.sources[source]
+                    try:
+                        same = prover.equal(patched, target_net, base, base_net, False, held, (select, active))
+                    finally:
+                        base.instances[name] = saved
+                        base.instances.pop('eco_rectify_inv', None)
+                        base.gates.pop('eco_rectify_in', None)
+                        base.sources.pop('eco_rectify_in', None)
+                        base.sources.pop('eco_rectify_source', None)
+                    if same and found is None:
+                        found = (name, pin, other, source, inverted)
+        return found
+
+    # the selects of a target for a change further in, those that depend on the fewest cut points first,
+    # such as an address compare before a serve state
+    def cut_points(net):
+        seen = {net}
+        queue = [net]
+        found = set()
+        while queue and len(seen) < arguments.cone_limit:
+            net = queue.pop(0)
+            if net in patched.sources:
+                found.add(net)
+                continue
+            if net not in patched.gates:
+                continue
+            for _, other in gate_inputs(net):
+                if other not in seen:
+                    seen.add(other)
+                    queue.append(other)
+        return found
+
+    def rectify_anywhere(target_net, base_net):
+        cone = []
+        seen = {target_net}
+        queue = [target_net]
+        while queue and len(seen) < arguments.cone_limit:
+            net = queue.pop(0)
+            if net not in patched.gates:
+                continue
+            cone.append(net)
+            for _, other in gate_inputs(net):
+                if other not in seen:
+                    seen.add(other)
+                    queue.append(other)
+        candidates = []
+        for net in cone[1:]:
+            signature = patched_signatures[net]
+            if trusted(signature) and (signature[0] in by_signature or signature[1] in by_signature):
+                continue
+            candidates.append(net)
+        candidates.sort(key=lambda net: (len(cut_points(net)), min(patched_signatures[net][2], ROUNDS * WIDTH - patched_signatures[net][2]), net))
+        for net in candidates[:arguments.select_tries]:
+            for active in (1, 0):
+                if not (possible(prover, patched, net, 0, held) and possible(prover, patched, net, 1, held)):
+                    break
+                if not prover.equal(patched, target_net, base, base_net, False, held, (net, 1 - active)):
+                    continue
+                further = rectify(target_net, base_net, net, active)
+                if further is not None:
+                    return net, active, further
+        return None
+
     outputs = []
     selects = 0
+    moved = 0
     for name, pin, net in targets:
         base_net = base.instances[name][1][pin]
+        further = rectify_anywhere(net, base_net) if arguments.rectify_depth else None
+        if further is not None:
+            select, active, (name, pin, pin_net, source, inverted) = further
+            selects += 1
+            moved += 1
+            condition = signal(select) if active else f'~({signal(select)})'
+            keep = inputs.setdefault(pin_net, f'base_{len(inputs)}')
+            value = f'({condition}) ? ({"~" if inverted else ""}({signal(source)})) : {keep}'
+            outputs.append((f'target_{len(outputs)}', value, name, pin))
+            continue
         found = find_select(net, base_net)
         if found is None:
             value = signal(net)
         else:
             select, active = found
             selects += 1
-            keep = inputs.setdefault(base_net, f'base_{len(inputs)}')
             condition = signal(select) if active else f'~({signal(select)})'
+            keep = inputs.setdefault(base_net, f'base_{len(inputs)}')
             value = f'({condition}) ? ({cofactor(net, select, active)}) : {keep}'
         outputs.append((f'target_{len(outputs)}', value, name, pin))
-    print(f'eco_cone: {selects} of {len(targets)} changed inputs kept as a multiplexer on their base net')
+    print(f'eco_cone: {selects} of {len(targets)} changed inputs kept as a multiplexer on their base net, {moved} of them on an input pin of a gate before it')
     register_data = []
     for source in new_registers:
         register_data.append((source, signal(patched.register_pins[source][1]['D'])))
@@ -617,13 +748,38 @@ def find(arguments):
             handle.write(f'register\t{register_name(source)}\t{source}\t-\n')
     print(f'eco_cone: {len(inputs)} base nets into the patch, {len(gates)} gates rebuilt from the patched netlist, {prover.queries} solver queries')
 
+    # taps: every base net of the same function as a patch input, such as the buffered copies of a port or
+    # the branches of the reset tree, so that the layout stage can join each spare to the copy nearest it;
+    # a copy is taken only once the solver has proved it equal in the functional mode
+    if arguments.taps:
+        same = {}
+        for net, signature in sorted(base_signatures.items()):
+            if (net in base.gates or net in base.sources) and trusted(signature):
+                same.setdefault(signature[0], []).append(net)
+        rows = []
+        tried = 0
+        for net, port in sorted(inputs.items(), key=lambda item: int(item[1].split('_')[1])):
+            rows.append((port, net))
+            if net not in base_signatures or not trusted(base_signatures[net]):
+                continue
+            candidates = [other for other in same.get(base_signatures[net][0], []) if other != net]
+            for other in candidates[:arguments.tap_limit]:
+                tried += 1
+                if prover.equal(base, net, base, other, False, held):
+                    rows.append((port, other))
+        with open(arguments.taps, 'w') as handle:
+            handle.write('port\tnet\n')
+            for port, net in rows:
+                handle.write(f'{port}\t{net}\n')
+        print(f'eco_cone: {len(rows) - len(inputs)} further base nets equal to a patch input, of {tried} tried')
+
 
 def plain(name):
     return name.replace('\\', '').strip()
 
 
-def read_def_layout(path, sizes):
-    """Cell centres and each net's pins from a DEF."""
+def read_def_layout(path, sizes, outputs=None):
+    """Cell centres, each net's pins and the place of its driver from a DEF."""
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M).group(1))
@@ -637,6 +793,9 @@ def read_def_layout(path, sizes):
     for name, x, y in re.findall(r'^    - (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', section, re.M | re.S):
         pins[plain(name)] = (int(x) / units, int(y) / units)
     nets = {}
+    port_nets = set()
+    drivers = {}
+    driver_masters = {}
     section = re.search(r'^NETS \d+ ;\n(.*?)^END NETS', text, re.M | re.S).group(1)
     for statement in re.findall(r'^    - .*?;\n(?=    - |\Z)', section, re.M | re.S):
         head = statement.split('+', 1)[0]
@@ -646,10 +805,16 @@ def read_def_layout(path, sizes):
             owner = plain(owner)
             if owner == 'PIN':
                 points.append(pins[plain(pin)])
+                drivers.setdefault(name, pins[plain(pin)])
             elif owner in components:
                 points.append(components[owner][1:])
+                if outputs is not None and pin in outputs.get(components[owner][0], ()):
+                    drivers[name] = components[owner][1:]
+                    driver_masters[name] = components[owner][0]
         nets[name] = points
-    return components, nets
+        if any(plain(owner) == 'PIN' for owner, _ in re.findall(r'\( (\S+) (\S+) \)', head)):
+            port_nets.add(name)
+    return components, nets, port_nets, drivers, driver_masters
 
 
 def read_patch_netlist(path):
@@ -685,21 +850,68 @@ def half_perimeter(points):
 
 def place(arguments):
     sizes = {}
+    outputs = {}
     for path in open(arguments.lef_list):
         macro = None
+        pin = None
         for line in open(path.strip()):
             words = line.split()
             if words[:1] == ['MACRO']:
                 macro = words[1]
             elif words[:1] == ['SIZE'] and macro is not None:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    components, nets = read_def_layout(arguments.layout, sizes)
+            elif words[:1] == ['PIN'] and macro is not None:
+                pin = words[1]
+            elif words[:2] == ['DIRECTION', 'OUTPUT'] and macro is not None and pin is not None:
+                outputs.setdefault(macro, set()).add(pin)
+    components, nets, port_nets, drivers, driver_masters = read_def_layout(arguments.layout, sizes, outputs)
     cells = read_patch_netlist(arguments.patch_netlist)
     ports = {}
     for line in open(arguments.map):
         kind, port, base, pin = line.rstrip('\n').split('\t')
         if kind != 'kind':
             ports[port] = (kind, plain(base), pin)
+
+    # synthesis buffers high fanout with buffers and inverter pairs, which it places by logic alone; they
+    # are taken out, and the layout's own buffers below follow where the loads lie
+    targets = {port for port, (kind, base, pin) in ports.items() if kind == 'output'}
+
+    def collapse():
+        driver = {}
+        loads = {}
+        for name, (master, pins) in sorted(cells.items()):
+            for pin, net in pins.items():
+                if pin in ('Y', 'QN'):
+                    driver[net] = name
+                else:
+                    loads.setdefault(net, []).append(name)
+
+        def rename(old, new):
+            for name, (master, pins) in cells.items():
+                for pin, net in list(pins.items()):
+                    if net == old and pin not in ('Y', 'QN'):
+                        pins[pin] = new
+
+        for name in sorted(cells):
+            master, pins = cells[name]
+            if master.startswith('BUF') and pins['Y'] not in targets:
+                rename(pins['Y'], pins['A'])
+                del cells[name]
+                return True
+            if master.startswith('INV') and pins['Y'] not in targets:
+                outer = loads.get(pins['Y'], [])
+                if outer and all(cells[other][0].startswith('INV') and cells[other][1]['Y'] not in targets for other in outer):
+                    for other in outer:
+                        rename(cells[other][1]['Y'], pins['A'])
+                        del cells[other]
+                    del cells[name]
+                    return True
+        return False
+
+    removed = len(cells)
+    while collapse():
+        pass
+    print(f'eco_cone: {removed - len(cells)} buffers and inverters of the synthesized patch taken out')
 
     # the patch's nets: a base net, the target pin, the clock or a new net
     def role(net):
@@ -724,6 +936,39 @@ def place(arguments):
                 if name not in components:
                     fail(f'target cell {name} is not in the layout')
                 fixed[net] = [components[name][1:]]
+
+    # taps: the base nets that equal a patch input; a port net gives way to its buffered copies, since a
+    # port meets its buffer before any logic
+    tapped = {}
+    if arguments.taps:
+        members = {}
+        for line in open(arguments.taps):
+            port, net = line.rstrip('\n').split('\t')
+            if port != 'port' and port in ports and plain(net) in nets:
+                members.setdefault(port, []).append(plain(net))
+        for port, listed in sorted(members.items()):
+            inner = [net for net in listed if net not in port_nets]
+            if inner:
+                listed = inner
+            if listed != [ports[port][1]]:
+                tapped[port] = listed
+    tap_points = {}
+    for port, listed in tapped.items():
+        points = [point for net in listed for point in nets[net]]
+        if points:
+            tap_points[port] = numpy.array(points)
+    # every other base net is joined near one of its own pins, wherever the router then branches from
+    for port, (kind, base, pin) in sorted(ports.items()):
+        if kind == 'input' and port not in tap_points and nets.get(base):
+            tap_points[port] = numpy.array(nets[base])
+    tap_cache = {}
+
+    def tap_distance(net, place):
+        key = (net, place)
+        if key not in tap_cache:
+            points = tap_points[net]
+            tap_cache[key] = float(numpy.min(numpy.abs(points[:, 0] - place[0]) + numpy.abs(points[:, 1] - place[1])))
+        return tap_cache[key]
 
     # free spares, and the spare masters that can stand for each patch master with their pins
     stand_ins = {}
@@ -792,13 +1037,34 @@ def place(arguments):
         if 'QN' in cells[name][1]:
             continue
         stack.extend(net for pin, net in cells[name][1].items() if pin not in ('Y', 'QN'))
-    net_weight = {net: (arguments.critical_weight if any(member in critical for member in members) else 1.0) for net, members in net_cells.items()}
+    # the target pins' own fan-in, which a base path passes on its way to a base register, weighs most
+    toward_target = set()
+    stack = [net for net in net_cells if role(net)[0] == 'target']
+    while stack:
+        net = stack.pop()
+        name = driver_of.get(net)
+        if name is None or name in toward_target:
+            continue
+        toward_target.add(name)
+        if 'QN' in cells[name][1]:
+            continue
+        stack.extend(net for pin, net in cells[name][1].items() if pin not in ('Y', 'QN'))
+    net_weight = {}
+    for net, members in net_cells.items():
+        if any(member in toward_target for member in members):
+            net_weight[net] = arguments.target_weight
+        elif any(member in critical for member in members):
+            net_weight[net] = arguments.critical_weight
+        else:
+            net_weight[net] = 1.0
 
     names = sorted(cells)
     index = {name: number for number, name in enumerate(names)}
     matrix = numpy.zeros((len(names), len(names)))
     right = numpy.zeros((len(names), 2))
-    for net, members in net_cells.items():
+    for net, members in sorted(net_cells.items()):
+        if net in tap_points:
+            continue
         anchors = fixed.get(net, [])
         # a net's pins far away pull no harder than its nearest few, so a long base net does not drag
         # the patch across the die
@@ -841,48 +1107,108 @@ def place(arguments):
     assigned = {}
     used = set()
 
-    # flops first, the scarcest spares, each to the free flop nearest where it wants to sit, the registers
-    # with several cycles last, so the single-cycle ones take the nearest flops
-    for name in sorted(cells, key=lambda name: (is_late(name), math.hypot(position[name][0] - middle[0], position[name][1] - middle[1]))):
-        masters = [master for master, _ in choices(cells[name][0])]
-        if not any(master.startswith('SDF') for master in masters):
-            continue
-        options = [spare for spare in free if spare[1] in masters and spare[0] not in used]
-        spare = min(options, key=lambda spare: math.hypot(spare[2] - position[name][0], spare[3] - position[name][1]))
+    # flops first, the scarcest spares. The registers of the count's fields go by bit: a bit's registers
+    # of every wide field share a cluster, so that the gates between them can stay there, and the bits
+    # take the clusters with room for them nearest the patch; then the other registers, the ones with
+    # several cycles last, each to the free flop nearest where it wants to sit
+    def is_flop(name):
+        return any(master.startswith('SDF') for master, _ in choices(cells[name][0]))
+
+    def take(name, spare):
         assigned[name] = (spare[0], spare[2], spare[3], spare[1])
         used.add(spare[0])
         clusters[re.match(r'spare_(c\d+)_', spare[0]).group(1)].remove(spare)
 
-    for cluster in sorted(clusters, key=lambda cluster: math.hypot(centre_of[cluster][0] - middle[0], centre_of[cluster][1] - middle[1])):
-        if len(assigned) == len(cells):
-            break
-        room = list(clusters[cluster])
-        cx, cy = centre_of[cluster]
-        while room:
-            waiting = [name for name in cells if name not in assigned]
-            if not waiting:
-                break
-            seed = min(waiting, key=lambda name: math.hypot(position[name][0] - cx, position[name][1] - cy))
-            queue = [seed]
-            seen = {seed}
-            placed_any = False
-            while queue and room:
-                name = queue.pop(0)
-                masters = [master for master, _ in choices(cells[name][0])]
-                fitting = [spare for spare in room if spare[1] in masters]
-                if not fitting:
-                    continue
-                spare = min(fitting, key=lambda spare: masters.index(spare[1]))
-                room.remove(spare)
-                assigned[name] = (spare[0], spare[2], spare[3], spare[1])
-                used.add(spare[0])
-                placed_any = True
-                for other in sorted(neighbours[name], key=lambda other: (math.hypot(position[other][0] - cx, position[other][1] - cy), other)):
-                    if other not in assigned and other not in seen:
-                        seen.add(other)
-                        queue.append(other)
-            if not placed_any:
-                break
+    families = {}
+    for name in sorted(cells):
+        match = re.match(r'(reg_\w+?)_(\d+)\$', name)
+        if match and is_flop(name):
+            families.setdefault(match.group(1), []).append((int(match.group(2)), name))
+    slices = {}
+    for family, members in sorted(families.items()):
+        if len(members) >= arguments.slice_width:
+            for bit, name in members:
+                slices.setdefault(bit, []).append(name)
+    for bit in sorted(slices):
+        members = slices[bit]
+        masters = [master for master, _ in choices(cells[members[0]][0])]
+        room = [cluster for cluster in sorted(clusters) if len([spare for spare in clusters[cluster] if spare[1] in masters]) >= len(members)]
+        if not room:
+            fail(f'no cluster has {len(members)} free flops for bit {bit}')
+        cluster = min(room, key=lambda cluster: (abs(centre_of[cluster][0] - middle[0]) + abs(centre_of[cluster][1] - middle[1]), cluster))
+        for name in members:
+            take(name, [spare for spare in clusters[cluster] if spare[1] in masters][0])
+    # a register whose input comes from base nets through gates alone, such as a capture of the knot
+    # write, goes near those nets' drivers, so that the late base paths stay short
+    def base_anchor(name):
+        points = []
+        seen = set()
+        stack = [cells[name][1]['D']]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            kind, what = role(net)
+            if kind == 'base':
+                # a net with copies can be joined anywhere
+                if what in drivers and net not in tapped:
+                    points.append(drivers[what])
+                continue
+            other = driver_of.get(net)
+            if other is None or 'QN' in cells[other][1]:
+                continue
+            stack.extend(value for pin, value in cells[other][1].items() if pin not in ('Y', 'QN'))
+        return points
+
+    for name in sorted(cells, key=lambda name: (is_late(name), math.hypot(position[name][0] - middle[0], position[name][1] - middle[1]), name)):
+        if name in assigned or not is_flop(name):
+            continue
+        points = base_anchor(name)
+        if points and not is_late(name):
+            position[name] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        masters = [master for master, _ in choices(cells[name][0])]
+        options = [spare for spare in free if spare[1] in masters and spare[0] not in used]
+        take(name, min(options, key=lambda spare: (math.hypot(spare[2] - position[name][0], spare[3] - position[name][1]), spare[0])))
+
+    # gates: each near the registers and target pins that its output reaches through gates alone, those
+    # on the way to a target pin first, since base paths pass them, then the gates that serve the fewest
+    # registers, so that a bit's own gates take the spares of its cluster
+    load_pins = {}
+    for name, (master, pins) in sorted(cells.items()):
+        for pin, net in sorted(pins.items()):
+            if pin not in ('Y', 'QN'):
+                load_pins.setdefault(net, []).append(name)
+    reached = {}
+
+    def owners(name):
+        if name in reached:
+            return reached[name]
+        found = set()
+        out = cells[name][1].get('Y')
+        if out is not None:
+            if role(out)[0] == 'target':
+                found.add(fixed[out][0])
+            for other in load_pins.get(out, []):
+                if is_flop(other):
+                    found.add(assigned[other][1:3])
+                else:
+                    found |= owners(other)
+        reached[name] = frozenset(found)
+        return reached[name]
+
+    sys.setrecursionlimit(max(10000, 4 * len(cells)))
+    gates = [name for name in cells if not is_flop(name)]
+    for name in sorted(gates, key=lambda name: (name not in toward_target, len(owners(name)), name)):
+        points = sorted(owners(name)) or [position[name]]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        position[name] = (x, y)
+        masters = [master for master, _ in choices(cells[name][0])]
+        options = [spare for spare in free if spare[1] in masters and spare[0] not in used]
+        if not options:
+            continue
+        take(name, min(options, key=lambda spare: (abs(spare[2] - x) + abs(spare[3] - y) + arguments.stand_in_cost * masters.index(spare[1]), spare[0])))
     missing = [name for name in cells if name not in assigned]
     if missing:
         fail(f'{len(missing)} patch cells found no spare, the first {missing[0]} ({cells[missing[0]][0]})')
@@ -893,7 +1219,11 @@ def place(arguments):
     def cost(names):
         total = 0.0
         for net in sorted({net for name in names for net in cell_nets[name]}):
-            total += net_weight[net] * half_perimeter(net_points(net))
+            if net in tap_points:
+                # each spare on a tapped net joins the copy nearest it
+                total += net_weight[net] * sum(tap_distance(net, position[member]) for member in net_cells[net])
+            else:
+                total += net_weight[net] * half_perimeter(net_points(net))
         return total
 
     # annealing: a cell moves to a free spare that can stand for it, or trades places with a cell whose
@@ -955,6 +1285,48 @@ def place(arguments):
         temperature = arguments.start_temperature * (1 - step / moves)
     print(f'eco_cone: annealing took the weighted wiring from {start_cost:.0f} to {cost(list(cells)):.0f} um')
 
+    # each load of a tapped net joins the copy whose pins lie nearest it, a few added loads a copy at most
+    arrival = {}
+    if arguments.arrivals:
+        for line in open(arguments.arrivals):
+            port, member, late = line.rstrip('\n').split('\t')
+            if port != 'port' and late != '-':
+                arrival[plain(member)] = float(late)
+    earliest = {net: min((arrival.get(member, 0.0) for member in members), default=0.0) for net, members in tapped.items()}
+    tap_loads = {}
+    tap_names = {}
+    joined = 0
+    for net in sorted(tapped):
+        loads = sorted(((name, pin) for name in sorted(net_cells.get(net, [])) for pin, value in sorted(cells[name][1].items()) if value == net),
+                       key=lambda load: (tap_distance(net, position[load[0]]) if net in tap_points else 0.0, load))
+        for name, pin in loads:
+            x, y = position[name]
+
+            # the copy whose driver lies nearest, a weak driver counting as further away
+            def reach(member):
+                if member in drivers:
+                    px, py = drivers[member]
+                    strength = re.search(r'x(\d+)', driver_masters.get(member, 'x1'))
+                    weak = strength is None or int(strength.group(1)) < arguments.strong_drive
+                    return abs(px - x) + abs(py - y) + (arguments.weak_cost if weak else 0.0)
+                return min((abs(px - x) + abs(py - y) for px, py in nets[member]), default=math.inf)
+
+            # an input with many copies is a buffered tree, whose branches all serve; of an input with few,
+            # only copies that arrive within a margin of the earliest, since a copy of the same function
+            # can come through slower logic
+            timely = [member for member in tapped[net] if len(tapped[net]) > arguments.tree_copies or arrival.get(member, 0.0) <= earliest[net] + arguments.tap_lateness]
+            open_members = [member for member in timely if tap_loads.get(member, 0) < arguments.tap_loads]
+            if not open_members:
+                open_members = timely
+            member = min(open_members, key=lambda member: (reach(member), member))
+            tap_loads[member] = tap_loads.get(member, 0) + 1
+            alias = tap_names.setdefault(member, f'{net}_tap{len([1 for other in tap_names.values() if other.startswith(net + "_tap")])}')
+            ports[alias] = ('input', member, '-')
+            fixed[alias] = nets[member]
+            cells[name][1][pin] = alias
+            joined += 1
+    print(f'eco_cone: {joined} loads of {len(tapped)} patch inputs joined to {len(tap_names)} base nets of the same function')
+
     # buffers: the loads of a long or wide patch net are grouped by spare cluster, and each group away
     # from the driver gets a spare buffer of its own beside it, so that no x1 spare drives a long wire
     def loads_of(net):
@@ -964,6 +1336,10 @@ def place(arguments):
         for name, (master, pins) in cells.items():
             if pins.get('Y') == net or pins.get('QN') == net:
                 return position[name]
+        # a base net is driven from its own driver's place
+        kind, what = role(net)
+        if kind == 'base' and what in drivers:
+            return drivers[what]
         anchors = fixed.get(net, [])
         if anchors:
             return (sum(point[0] for point in anchors) / len(anchors), sum(point[1] for point in anchors) / len(anchors))
@@ -996,9 +1372,11 @@ def place(arguments):
         if half_perimeter(points) <= reach or depth >= arguments.buffer_depth:
             return
         if len(loads) == 1:
+            # one load takes a buffer on a long wire only
             x, y = position[loads[0][0]]
-            buffered, place = add_buffer((x + origin[0]) / 2, (y + origin[1]) / 2, net, loads)
-            split(buffered, place, loads, arguments.buffer_reach, depth + 1)
+            if abs(x - origin[0]) + abs(y - origin[1]) > arguments.buffer_reach:
+                buffered, place = add_buffer((x + origin[0]) / 2, (y + origin[1]) / 2, net, loads)
+                split(buffered, place, loads, arguments.buffer_reach, depth + 1)
             return
         xs = [position[name][0] for name, _ in loads]
         ys = [position[name][1] for name, _ in loads]
@@ -1012,6 +1390,8 @@ def place(arguments):
             buffered, place = add_buffer(x, y, net, half)
             split(buffered, place, half, arguments.buffer_reach, depth + 1)
 
+    # an x1 spare flop that drives many gates, or a long net, first gets a spare buffer beside it
+    flop_output = {pins['QN']: name for name, (master, pins) in cells.items() if 'QN' in pins}
     for net in sorted({value for master, pins in cells.values() for value in pins.values()}):
         if role(net)[0] in ('clock', 'target'):
             continue
@@ -1019,6 +1399,17 @@ def place(arguments):
         origin = driver_place(net)
         if origin is None or not loads:
             continue
+        if net in flop_output and (len(loads) > arguments.flop_fanout or half_perimeter([position[name] for name, _ in loads] + [origin]) > arguments.buffer_span):
+            net, origin = add_buffer(origin[0], origin[1], net, loads)
+        # a base net that the patch would lengthen is kept apart from it by a spare buffer next to its
+        # driver, where that driver is weak or the net still drives base loads; a strong driver such as a
+        # branch of the reset tree serves the patch as it is
+        kind, what = role(net)
+        strength = re.search(r'x(\d+)', driver_masters.get(what, 'x1'))
+        weak = strength is None or int(strength.group(1)) < arguments.strong_drive
+        if kind == 'base' and net not in tapped and net not in tap_names.values() and (weak or len(nets.get(what, [])) > 2) and \
+                half_perimeter([position[name] for name, _ in loads] + [origin]) > arguments.isolate_span:
+            net, origin = add_buffer(origin[0], origin[1], net, loads)
         split(net, origin, loads, arguments.buffer_span)
     print(f'eco_cone: {buffers} spare buffers added on long patch nets')
 
@@ -1121,7 +1512,41 @@ def names(arguments):
     print(f'eco_cone: {len(pairs)} spare flops named')
 
 
+def delays(arguments):
+    """The patch's constraints with each input delayed as its base nets arrive in the layout, on the
+    patch's own clock, so that synthesis puts the late inputs near the outputs."""
+    text = open(arguments.sdc_in).read()
+    patch_period = float(re.search(r'create_clock\s.*-period\s+([0-9.]+)', text).group(1))
+    base_period = float(re.search(r'^set clk_period ([0-9.]+)', open(arguments.base_sdc).read(), re.M).group(1))
+    # a patch input joins copies that arrive within the placer's margin of the earliest one
+    late = {}
+    for line in open(arguments.arrivals):
+        port, net, arrival = line.rstrip('\n').split('\t')
+        if port == 'port' or arrival == '-':
+            continue
+        late[port] = min(late.get(port, math.inf), float(arrival))
+    late = {port: value + arguments.lateness for port, value in late.items()}
+    lines = ['', '# inputs as their base nets arrive at SS in the routed layout, on the patch\'s clock']
+    for port in sorted(late, key=lambda port: int(port.split('_')[1])):
+        delay = min(late[port] * patch_period / base_period, patch_period - arguments.last_gate)
+        lines.append(f'set_input_delay {delay:.0f} -clock clk [get_ports {port}]')
+    with open(arguments.out, 'w') as handle:
+        handle.write(text.rstrip('\n') + '\n' + '\n'.join(lines) + '\n')
+    print(f'eco_cone: {len(late)} patch inputs delayed as they arrive')
+
+
 def main():
+    if sys.argv[1:2] == ['delays']:
+        parser = argparse.ArgumentParser()
+        parser.add_argument('step')
+        parser.add_argument('--arrivals', required=True)
+        parser.add_argument('--sdc-in', required=True)
+        parser.add_argument('--base-sdc', required=True, help='block constraints that set clk_period')
+        parser.add_argument('--lateness', type=float, default=40.0, help='ps after the earliest copy of an input that the placer accepts')
+        parser.add_argument('--last-gate', type=float, default=30.0, help='ps of the patch clock left after the latest input at least')
+        parser.add_argument('--out', required=True)
+        delays(parser.parse_args())
+        return
     if sys.argv[1:2] == ['names']:
         parser = argparse.ArgumentParser()
         parser.add_argument('step')
@@ -1148,14 +1573,25 @@ def main():
         parser.add_argument('--sdc-out', help='those constraints with the spares that hold the registers')
         parser.add_argument('--group-fanout', type=int, default=8, help='nets of more cells do not join a group')
         parser.add_argument('--buffer-master', default='BUFx2_ASAP7_75t_L', help='the patch master whose stand-ins serve as buffers')
-        parser.add_argument('--buffer-span', type=float, default=40.0, help='um of half-perimeter that a patch cell drives at most')
-        parser.add_argument('--buffer-reach', type=float, default=80.0, help='um of half-perimeter that a spare buffer drives at most')
+        parser.add_argument('--buffer-span', type=float, default=70.0, help='um of half-perimeter that a patch cell drives at most')
+        parser.add_argument('--buffer-reach', type=float, default=100.0, help='um of half-perimeter that a spare buffer drives at most')
         parser.add_argument('--buffer-depth', type=int, default=2, help='buffer levels added on a net at most')
         parser.add_argument('--buffer-cost', type=float, default=20.0, help='um added for each step down the buffer stand-ins')
         parser.add_argument('--move-radius', type=float, default=30.0)
         parser.add_argument('--start-temperature', type=float, default=5.0)
+        parser.add_argument('--target-weight', type=float, default=4.0, help='weight of the nets in the target pins\' fan-in')
         parser.add_argument('--critical-weight', type=float, default=4.0, help='weight of the nets in the new registers\' fan-in')
         parser.add_argument('--nearest', type=int, default=40, help='spares tried for each cell in the first assignment')
+        parser.add_argument('--weak-cost', type=float, default=30.0, help='um added to the distance of a copy with a weak driver')
+        parser.add_argument('--strong-drive', type=int, default=4, help='drive strength of a base driver that serves the patch without a buffer, at least')
+        parser.add_argument('--isolate-span', type=float, default=15.0, help='um of half-perimeter to a base net\'s driver beyond which the patch joins it through a buffer')
+        parser.add_argument('--flop-fanout', type=int, default=4, help='gates that a spare flop drives without a buffer beside it, at most')
+        parser.add_argument('--slice-width', type=int, default=8, help='registers of one name that go to clusters by bit, at least')
+        parser.add_argument('--taps', help='base nets equal to each patch input, from the cone step')
+        parser.add_argument('--arrivals', help='arrival of each of those nets in the base layout')
+        parser.add_argument('--tree-copies', type=int, default=8, help='copies of an input beyond which every copy serves, whenever it arrives')
+        parser.add_argument('--tap-lateness', type=float, default=40.0, help='ps after the earliest copy that a copy may arrive and still serve')
+        parser.add_argument('--tap-loads', type=int, default=3, help='patch loads added to one base net at most')
         parser.add_argument('--tcl', required=True)
         parser.add_argument('--report', required=True)
         place(parser.parse_args())
@@ -1174,6 +1610,9 @@ def main():
     parser.add_argument('--select-tries', type=int, default=24, help='rare nets of a changed cone tried as its select')
     parser.add_argument('--rtl', required=True, help='patch module to write')
     parser.add_argument('--map', required=True, help='patch ports to write')
+    parser.add_argument('--rectify-depth', type=int, default=3, help='gate levels before a changed input searched for a pin that takes the change instead')
+    parser.add_argument('--taps', help='base nets equal to each patch input, to write')
+    parser.add_argument('--tap-limit', type=int, default=2000, help='nets of the same signature tried for each input at most')
     find(parser.parse_args())
 
 

@@ -68,7 +68,9 @@ $(ECO_CONE)/find.sha256: $(ECO_DIR)/base.ok $(SYNTH_DIR)/final.v $(ECO_SYNTH_DIR
 $(ECO_CONE)/ports.tsv: $(ECO_CONE)/find.sha256
 	python3 flow/eco_cone.py --base $(SYNTH_DIR)/final.v --base-registers $(SYNTH_DIR)/registers.tsv \
 		--patched $(ECO_SYNTH_DIR)/synth.v --patched-registers $(ECO_SYNTH_DIR)/registers.tsv --libs $(KIT)/lib_ss.list \
-		--scope $(ECO_SCOPE) --rtl $(ECO_CONE)/eco_patch.sv --map $@
+		--scope $(ECO_SCOPE) --rtl $(ECO_CONE)/eco_patch.sv --map $@ --taps $(ECO_CONE)/taps.tsv
+
+$(ECO_CONE)/taps.tsv: $(ECO_CONE)/ports.tsv ;
 
 $(ECO_CONE)/cells.txt: flow/common.tcl
 	@mkdir -p $(dir $@)
@@ -76,18 +78,35 @@ $(ECO_CONE)/cells.txt: flow/common.tcl
 	echo DFFHQNx1_ASAP7_75t_R >> $@
 	echo BUFx2_ASAP7_75t_L >> $@
 
-$(ECO_CONE)/synth.sha256: $(ECO_CONE)/ports.tsv $(ECO_CONE)/cells.txt tools/synth_patch.tcl eco/patch_synthesis.sdc FORCE
+# the arrival of each base net into the patch in the routed layout, and the patch's constraints from them
+$(ECO_CONE)/arrivals.sha256: $(ECO_CONE)/taps.tsv $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef flow/eco_arrivals.tcl $(FUNC_SDC) $(SHIFT_MODE_SDC) FORCE
+	$(call hash_inputs)
+
+$(ECO_CONE)/arrivals.tsv: export BASE_ODB = $(FLOW_DIR)/eco.odb
+$(ECO_CONE)/arrivals.tsv: export BASE_SPEF = $(FLOW_DIR)/eco.spef
+$(ECO_CONE)/arrivals.tsv: export SDC = $(FUNC_SDC)
+$(ECO_CONE)/arrivals.tsv: export SHIFT_SDC = $(SHIFT_MODE_SDC)
+$(ECO_CONE)/arrivals.tsv: export TAPS = $(ECO_CONE)/taps.tsv
+$(ECO_CONE)/arrivals.tsv: export ARRIVALS = $(ECO_CONE)/arrivals.tsv
+$(ECO_CONE)/arrivals.tsv: export RESULTS = $(ECO_CONE)
+$(ECO_CONE)/arrivals.tsv: $(ECO_CONE)/arrivals.sha256
+	$(call pnr_run,flow/eco_arrivals.tcl,$(ECO_CONE)/arrivals.log)
+
+$(ECO_CONE)/patch_synthesis.sdc: $(ECO_CONE)/arrivals.tsv eco/patch_synthesis.sdc $(FUNC_SDC) flow/eco_cone.py
+	python3 flow/eco_cone.py delays --arrivals $< --sdc-in eco/patch_synthesis.sdc --base-sdc $(FUNC_SDC) --out $@
+
+$(ECO_CONE)/synth.sha256: $(ECO_CONE)/ports.tsv $(ECO_CONE)/cells.txt tools/synth_patch.tcl $(ECO_CONE)/patch_synthesis.sdc FORCE
 	$(call hash_inputs)
 
 $(ECO_CONE)/patch.v: $(ECO_CONE)/synth.sha256
-	PATCH_CELLS=$(ECO_CONE)/cells.txt $(call synth_patch_run,$(ECO_CONE),eco_patch,$(ECO_CONE)/eco_patch.sv,eco/patch_synthesis.sdc)
+	PATCH_CELLS=$(ECO_CONE)/cells.txt $(call synth_patch_run,$(ECO_CONE),eco_patch,$(ECO_CONE)/eco_patch.sv,$(ECO_CONE)/patch_synthesis.sdc)
 
-$(ECO_CONE)/place.sha256: $(ECO_CONE)/patch.v $(SYNTH_DIR)/final.def $(STAND_INS) $(ECO_PATCH_SDC) flow/eco_cone.py FORCE
+$(ECO_CONE)/place.sha256: $(ECO_CONE)/patch.v $(ECO_CONE)/taps.tsv $(ECO_CONE)/arrivals.tsv $(SYNTH_DIR)/final.def $(STAND_INS) $(ECO_PATCH_SDC) flow/eco_cone.py FORCE
 	$(call hash_inputs,$(ECO_LATE))
 
 $(ECO_CONE)/patch.tcl: $(ECO_CONE)/place.sha256
 	python3 flow/eco_cone.py place --layout $(SYNTH_DIR)/final.def --lef-list $(KIT)/lef.list \
-		--patch-netlist $(ECO_CONE)/patch.v --map $(ECO_CONE)/ports.tsv --stand-in-file $(STAND_INS) \
+		--patch-netlist $(ECO_CONE)/patch.v --map $(ECO_CONE)/ports.tsv --taps $(ECO_CONE)/taps.tsv --arrivals $(ECO_CONE)/arrivals.tsv --stand-in-file $(STAND_INS) \
 		--late-registers '$(ECO_LATE)' --sdc-in $(ECO_PATCH_SDC) --sdc-out $(ECO_CONE)/patch.sdc \
 		--tcl $@ --report $(ECO_CONE)/spares_used.tsv
 

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source $::env(PATCH_TCL)
 
+# a used spare flop joins a scan-enable net of scan_en with at most this many others
+set eco_enable_sinks 2
+
 read_db $::env(BASE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -58,13 +61,16 @@ proc new_net {name} {
 }
 
 # target pins move to the patch outputs
+# a target can name several pins of one cell, which take the same patch output
 foreach target $eco_targets {
-    lassign $target cell pin net_name
-    set iterm [[find_inst $cell] findITerm $pin]
-    mark [$iterm getNet]
-    $iterm disconnect
+    lassign $target cell pins net_name
     set net [new_net $net_name]
-    $iterm connect $net
+    foreach pin [split $pins ,] {
+        set iterm [[find_inst $cell] findITerm $pin]
+        mark [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
     mark $net
 }
 
@@ -176,53 +182,126 @@ foreach flop $used_flops {
 }
 close $report
 
-# scan
-# the used flops join the clk chain whose link lies nearest to them, between two of its flops, and take
-# the scan enable of the flop before them
+# scan enable
+# a used flop takes the scan-enable net of the base scan flop nearest it, a few added flops a net at most, and
+# only a net that reaches scan_en through buffers and an even number of inverters, so that no one net
+# carries them all across the die
+proc from_port {net port} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $port && !$inverted}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set enable_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend enable_sinks [$net getName] [centre $inst]
+}
+set enables {}
+dict for {name points} $enable_sinks {
+    set net [$block findNet $name]
+    if {[from_port $net scan_en]} {
+        lappend enables [list $net $points]
+    }
+}
+if {[llength $used_flops] && ![llength $enables]} {
+    error "eco: no scan-enable net of scan_en"
+}
+puts "eco: [llength $enables] scan-enable nets of scan_en"
+
+set enable_added [dict create]
+set enable_of [dict create]
+foreach flop $used_flops {
+    lassign [centre $flop] x y
+    set best ""
+    set best_distance inf
+    foreach entry $enables {
+        lassign $entry net points
+        if {[dict exists $enable_added [$net getName]] && [dict get $enable_added [$net getName]] >= $::eco_enable_sinks} continue
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan-enable net left for [$flop getName]"
+    }
+    dict incr enable_added [$best getName]
+    dict set enable_of [$flop getName] $best
+}
+
+# scan chains
+# each used flop joins the clk chain at the link whose first flop lies nearest it, between two clk flops of
+# one chain; flops that pick the same link follow one another, nearest first
 set chains [read_list $::env(CHAINS_IN)]
 set header [lindex $chains 0]
 set rows [lrange $chains 1 end]
-set mean_x 0
-set mean_y 0
-foreach flop $used_flops {
-    lassign [centre $flop] x y
-    incr mean_x $x
-    incr mean_y $y
-}
-set mean_x [expr {$mean_x / max(1, [llength $used_flops])}]
-set mean_y [expr {$mean_y / max(1, [llength $used_flops])}]
-set best_row -1
-set best_distance inf
+set links {}
 for {set index 0} {$index < [llength $rows] - 1} {incr index} {
     lassign [split [lindex $rows $index] "\t"] chain clock position name
-    lassign [split [lindex $rows [expr {$index + 1}]] "\t"] next_chain
-    if {$clock ne "clk" || $next_chain ne $chain} continue
-    lassign [centre [find_inst $name]] x y
-    set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
-    if {$distance < $best_distance} {
-        set best_distance $distance
-        set best_row $index
-    }
+    lassign [split [lindex $rows [expr {$index + 1}]] "\t"] next_chain next_clock
+    if {$clock ne "clk" || $next_clock ne "clk" || $next_chain ne $chain} continue
+    lappend links [list $index {*}[centre [find_inst $name]]]
 }
-if {[llength $used_flops] && $best_row < 0} {
+if {[llength $used_flops] && ![llength $links]} {
     error "eco: no clk chain link for the used flops"
 }
 
-set inserted {}
-if {[llength $used_flops]} {
-    lassign [split [lindex $rows $best_row] "\t"] chain clock position first_name
-    lassign [split [lindex $rows [expr {$best_row + 1}]] "\t"] - - - next_name
+set joins [dict create]
+foreach flop $used_flops {
+    lassign [centre $flop] x y
+    set best -1
+    set best_distance inf
+    foreach link $links {
+        lassign $link index lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    dict lappend joins $best $flop
+}
+
+set inserted [dict create]
+set stitched 0
+foreach index [lsort -integer [dict keys $joins]] {
+    lassign [split [lindex $rows $index] "\t"] chain clock position first_name
+    lassign [split [lindex $rows [expr {$index + 1}]] "\t"] - - - next_name
     set first [find_inst $first_name]
     set next [find_inst $next_name]
     set link [[$next findITerm SI] getNet]
     mark $link
 
-    set enable [[$first findITerm SE] getNet]
-    mark $enable
-
-    # nearest neighbour order from the link
+    # nearest neighbour order from the link's first flop
     set order {}
-    set remaining $used_flops
+    set remaining [dict get $joins $index]
     lassign [centre $first] x y
     while {[llength $remaining]} {
         set nearest ""
@@ -252,33 +331,37 @@ if {[llength $used_flops]} {
         }
         $flop setDoNotTouch 0
         [$flop findITerm SI] connect $previous_net
+        set enable [dict get $enable_of [$flop getName]]
         [$flop findITerm SE] connect $enable
+        mark $enable
         set previous_net [[$flop findITerm QN] getNet]
         if {$previous_net eq "NULL"} {
             set previous_net [new_net eco_scan_[$flop getName]]
             [$flop findITerm QN] connect $previous_net
         }
         mark $previous_net
-        lappend inserted [$flop getName]
+        dict lappend inserted $index [$flop getName]
+        incr stitched
     }
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect $previous_net
-    puts "eco: [llength $inserted] flops stitched into chain $chain after $first_name"
 }
+puts "eco: $stitched flops stitched into [dict size $inserted] links of the clk chains"
 
 # the chain list with the stitched flops
 set file [open $::env(CHAINS_OUT) w]
 puts $file $header
 set shift 0
+set current_chain ""
 for {set index 0} {$index < [llength $rows]} {incr index} {
     lassign [split [lindex $rows $index] "\t"] chain clock position name
-    if {$shift && $chain ne $current_chain} {
+    if {$chain ne $current_chain} {
         set shift 0
     }
     puts $file [join [list $chain $clock [expr {$position + $shift}] $name] "\t"]
     set current_chain $chain
-    if {$index == $best_row} {
-        foreach flop $inserted {
+    if {[dict exists $inserted $index]} {
+        foreach flop [dict get $inserted $index] {
             incr shift
             puts $file [join [list $chain $clock [expr {$position + $shift}] $flop] "\t"]
         }
