@@ -61,10 +61,10 @@
 +                                             however late its knots are written, and the first
 +                                             tile of the new swath moves the count to
 +                                             FALLBACK_COUNT[31:16] at its own knot write
-+FALLBACK_COUNT read within three core        the count changes in the fourth cycle after the knot
++FALLBACK_COUNT read within four core         the count changes in the fifth cycle after the knot
 +cycles after a knot write                    write, and the core captures both fields in the cycle in
 +                                             which it takes the read, so a read taken in the write's
-+                                             cycle or the three after it returns the count before the
++                                             cycle or the four after it returns the count before the
 +                                             write, never a torn word
 +FALLBACK_COUNT at 65,535 and a further       the running field stays at 65,535, and a swath's
 +fallback                                     first tile still moves it to bits 31:16 and restarts
@@ -81,7 +81,7 @@
  EVENTS clear and a new event in one cycle    the new event stays set
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -193,6 +193,54 @@
+@@ -193,6 +193,57 @@
  The knots of a tile are written once both streams have ended the tile, and
  only after the pass of the previous tile has loaded its knots.
  
@@ -90,10 +90,12 @@
 +
 +The sequencer counts the knots that fell back to the prior, for each swath.
 +A tile adds 0, 1 or 2, one for each of its two knots whose valid bit is
-+clear, and the count shows it from the fourth cycle after the tile's lower
-+knot is written to the warp grid. The knot write and the tile's fallbacks are
-+registered, and the next count is computed from registers that hold still
-+for two cycles, so its logic is timed as a two-cycle path. Knot writes lie
++clear, and the count shows it from the fifth cycle after the tile's lower
++knot is written to the warp grid. The knot write starts a shift of its own;
++the tile's fallbacks and first-tile test are registered in every cycle and
++taken a cycle after the write, and the next count is computed from registers
++that hold still for three cycles, so its logic is timed as a three-cycle
++path. Knot writes lie
 +at least three cycles apart (idle, upper knot, lower knot), and a check in
 +the sequencer stops any run in which one comes sooner. The count has two
 +16-bit fields, read together in FALLBACK_COUNT:
@@ -124,14 +126,15 @@
 +rows of 64 tiles with both knots fallen back. ``rst_n`` clears both fields,
 +and ``presetn`` leaves them.
 +
-+Both fields load in the fourth core cycle after the knot write. Four
-+registers decide each load a cycle ahead (take the next count or hold the
-+running field; take the running count or hold the previous field), so that
-+every field bit takes its input one gate after them; the previous field's
-+two follow a three-stage shift of the first-tile knot writes of their own. The synchronized core
-+reset holds the four low, and so clears both fields, from the cycle after it
-+rises to the cycle after it falls; it lasts several cycles for any ``rst_n``
-+pulse, and no APB read reaches the fields while it is high.
++Both fields load in the fifth core cycle after the knot write. Registers
++decide each load a cycle ahead (take the next count or hold the running
++field; take the running count or hold the previous field), one set for each
++byte, so that every field bit takes its input one gate after them; the
++previous field's follow a shift of the first-tile knot writes of their own.
++The synchronized core reset holds them low, and so clears both fields, from
++the cycle after it rises to the cycle after it falls; it lasts several
++cycles for any ``rst_n`` pulse, and no APB read reaches the fields while it
++is high.
 +
  Warp grid and warp
  ------------------
@@ -198,7 +201,7 @@
  
    typedef enum logic [1:0] {
      PASS_IDLE,
-@@ -173,6 +174,25 @@
+@@ -173,6 +174,26 @@
    logic [7:0]  window_latency;
    logic [31:0] tile_count;
  
@@ -214,47 +217,48 @@
 +  logic [15:0] fallback_running;
 +  logic [15:0] fallback_swath;
 +  logic [31:0] fallback_count;
-+  logic [1:0]  fallback_first_slot;
 +  logic [2:0]  fallback_first_steps;
-+  logic        fallback_load;
-+  logic        fallback_keep_running;
-+  logic        fallback_move;
-+  logic        fallback_keep_swath;
++  logic [1:0]  fallback_seen_knots;
++  logic        fallback_seen_first;
++  logic [1:0]  fallback_load;
++  logic [1:0]  fallback_keep_running;
++  logic [1:0]  fallback_move;
++  logic [1:0]  fallback_keep_swath;
 +
    logic [EVENT_BITS-1:0] event_set;
    logic [EVENT_BITS-1:0] event_clear;
  
-@@ -580,6 +600,93 @@
+@@ -580,6 +601,97 @@
      end
    end
  
 +  // knot fallback count
 +  // the swath's first tile is the one whose own snapshot was row 0, column 0, so the count follows
 +  // the tiles even where the next swath's first beat is taken before the last tile writes its knots.
-+  // the knot write is registered and the count loaded four cycles after it, so the next count has
-+  // three cycles from registers that hold still (a multicycle path of the constraints). knot writes lie
-+  // a pass apart, since a tile's knots wait for the previous pass to load its own, and the check below
-+  // holds the bench to sixteen cycles at least.
++  // the knot write is registered and the count loaded five cycles after it, so the next count has
++  // three cycles from the count and from the registered fallbacks and first-tile flag, registers that
++  // hold still (a multicycle path of the constraints). knot writes lie a pass apart, since a tile's
++  // knots wait for the previous pass to load its own, and the check below holds the bench to sixteen
++  // cycles at least.
 +  assign knot_fallbacks = 2'(!knot_upper[49]) + 2'(!knot_lower[49]);
-+  // the first-tile test of each slot is registered, from its snapshot, which holds still from the tile's
-+  // start to its knot write; the check below holds every bench run to that
-+  always_ff @(posedge clk) begin
-+    fallback_first_slot[0] <= !snap_previous[0] && (snap_column[0] == '0);
-+    fallback_first_slot[1] <= !snap_previous[1] && (snap_column[1] == '0);
-+  end
-+
-+  assign swath_first = fallback_first_slot[knot_parity];
++  // a snapshot's column is 0 exactly when its snap_left is clear, which the snapshot registers with it;
++  // the check below holds every bench run to that
++  assign swath_first = !snap_previous[knot_parity] && !snap_left[knot_parity];
 +  assign fallback_sum = 17'(fallback_running) + 17'(fallback_knots);
 +
++  // the knot write enters only fallback_steps[0]; its fallbacks and first-tile test are registered in
++  // every cycle and taken from there one cycle after it, so that the late knot write meets one register
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      fallback_steps <= '0;
 +    end else begin
 +      fallback_steps <= {fallback_steps[2:0], knot_take};
 +    end
-+    if (knot_take) begin
-+      fallback_first <= swath_first;
-+      fallback_knots <= knot_fallbacks;
++    fallback_seen_knots <= knot_fallbacks;
++    fallback_seen_first <= swath_first;
++    if (fallback_steps[0]) begin
++      fallback_first <= fallback_seen_first;
++      fallback_knots <= fallback_seen_knots;
 +    end
 +    if (fallback_first) begin
 +      fallback_next <= 16'(fallback_knots);
@@ -265,29 +269,33 @@
 +    end
 +  end
 +
-+  // both fields are loaded in the cycle of fallback_steps[3], as decided a cycle ahead in registers of
-+  // their own, so that each field bit takes its input one gate after them: fallback_load or
-+  // fallback_keep_running picks the running field's next count or its own value, fallback_move or
-+  // fallback_keep_swath the swath field's running count or its own value. rst holds all four low, and
-+  // with them both fields, from the cycle after it rises until the cycle after it falls.
-+  // fallback_first_steps follows fallback_steps for the knot writes of a swath's first tile, so that the
++  // both fields are loaded in the cycle after fallback_steps[3], as decided in it by registers of
++  // their own, one for each byte, so that each field bit takes its input one gate after them:
++  // fallback_load or fallback_keep_running picks the running field's next count or its own value,
++  // fallback_move or fallback_keep_swath the swath field's running count or its own value. rst holds
++  // them low, and with them both fields, from the cycle after it rises until the cycle after it falls.
++  // fallback_first_steps follows fallback_steps[3:1] for the knot writes of a swath's first tile, so that the
 +  // swath field's load registers take a register of their own and not the first-tile flag, whose fanout
 +  // serves the next count
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      fallback_first_steps <= '0;
 +    end else begin
-+      fallback_first_steps <= {fallback_first_steps[1:0], knot_take && swath_first};
++      fallback_first_steps <= {fallback_first_steps[1:0], fallback_steps[0] && fallback_seen_first};
 +    end
-+    fallback_load <= !rst && fallback_steps[2];
-+    fallback_keep_running <= !rst && !fallback_steps[2];
-+    fallback_move <= !rst && fallback_first_steps[2];
-+    fallback_keep_swath <= !rst && !fallback_first_steps[2];
++    fallback_load <= {2{!rst && fallback_steps[3]}};
++    fallback_keep_running <= {2{!rst && !fallback_steps[3]}};
++    fallback_move <= {2{!rst && fallback_first_steps[2]}};
++    fallback_keep_swath <= {2{!rst && !fallback_first_steps[2]}};
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    fallback_running <= (fallback_load ? fallback_next : '0) | (fallback_keep_running ? fallback_running : '0);
-+    fallback_swath <= (fallback_move ? fallback_running : '0) | (fallback_keep_swath ? fallback_swath : '0);
++  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_fallback_bit
++    always_ff @(posedge clk) begin
++      fallback_running[bit_index] <= (fallback_load[bit_index / 8] && fallback_next[bit_index])
++                                     || (fallback_keep_running[bit_index / 8] && fallback_running[bit_index]);
++      fallback_swath[bit_index] <= (fallback_move[bit_index / 8] && fallback_running[bit_index])
++                                   || (fallback_keep_swath[bit_index / 8] && fallback_swath[bit_index]);
++    end
 +  end
 +
 +  assign fallback_count = {fallback_swath, fallback_running};
@@ -318,7 +326,7 @@
    // event flags
    always_comb begin
      event_set = '0;
-@@ -650,7 +757,13 @@
+@@ -650,7 +762,13 @@
            cmd_done = 1'b1;
          end else if (cmd_start && cmd_kind == CMD_READ && !cmd_address[9]) begin
            cmd_done = 1'b1;

@@ -1,6 +1,7 @@
 # fallback count
-# the next count is computed from the count and the registered knot write, which hold still for three
-# cycles before every load: the count is loaded four cycles after the knot write, and knot writes lie a
+# the next count is computed from the count, the registered fallbacks of the knot write and the
+# first-tile flag, which hold still for three cycles before every load: the fallbacks and the flag are
+# taken a cycle after the knot write and the count is loaded five cycles after it, and knot writes lie a
 # pass apart, which the sequencer's check holds every bench run to (sixteen cycles at least)
 set_multicycle_path 3 -setup -from [get_cells {@u_sequencer.fallback_running* @u_sequencer.fallback_knots* @u_sequencer.fallback_first}] -to [get_cells {@u_sequencer.fallback_next*}]
 # the same paths keep their hold check at the launching edge
