@@ -1287,9 +1287,12 @@ def place(arguments):
 
     # each load of a tapped net joins the copy whose pins lie nearest it, a few added loads a copy at most
     arrival = {}
+    arrival_rows = 0
     if arguments.arrivals:
         for line in open(arguments.arrivals):
             port, member, late = line.rstrip('\n').split('\t')
+            if port != 'port':
+                arrival_rows += 1
             if port != 'port' and late != '-':
                 arrival[plain(member)] = float(late)
     earliest = {net: min((arrival.get(member, 0.0) for member in members), default=0.0) for net, members in tapped.items()}
@@ -1346,16 +1349,42 @@ def place(arguments):
         return None
 
     buffer_masters = [master for master, _ in choices(arguments.buffer_master)]
+    inverter_masters = [master for master, _ in choices(arguments.inverter_master)]
     buffers = 0
 
-    def add_buffer(x, y, source, members):
+    def add_buffer(x, y, source, members, near=None, reach=None):
         nonlocal buffers
         options = [spare for spare in free if spare[1] in buffer_masters and spare[0] not in holder]
         if not options:
             fail('no free spare left for a buffer')
-        spare = min(options, key=lambda spare: math.hypot(spare[2] - x, spare[3] - y) + arguments.stand_in_cost * buffer_masters.index(spare[1]))
+        # the buffer goes nearest the place, or nearest any of the points given (the pins of a base net)
+        points = near or [(x, y)]
+
+        def offset(spare):
+            return min(abs(spare[2] - px) + abs(spare[3] - py) for px, py in points)
+
+        spare = min(options, key=lambda spare: (offset(spare) + arguments.stand_in_cost * buffer_masters.index(spare[1]), spare[0]))
         name = f'eco_buffer_{buffers}'
         buffered = f'eco_buffered_{buffers}'
+        # a buffer far from where it is wanted lengthens the path more than it helps; where none is near,
+        # two free spares that can stand for inverters serve as one
+        limit = arguments.buffer_offset if reach is None else reach
+        if offset(spare) > limit:
+            pair = sorted((spare for spare in free if spare[1] in inverter_masters and spare[0] not in holder),
+                          key=lambda spare: (offset(spare) + arguments.stand_in_cost * inverter_masters.index(spare[1]), spare[0]))[:2]
+            if len(pair) < 2 or max(offset(one) for one in pair) > limit:
+                return None
+            buffers += 1
+            inner = f'{buffered}_inverted'
+            cells[f'{name}_a'] = (arguments.inverter_master, {'A': source, 'Y': inner})
+            cells[f'{name}_b'] = (arguments.inverter_master, {'A': inner, 'Y': buffered})
+            for member, pin in members:
+                cells[member][1][pin] = buffered
+            for part, one in zip(('a', 'b'), pair):
+                assigned[f'{name}_{part}'] = (one[0], one[2], one[3], one[1])
+                position[f'{name}_{part}'] = (one[2], one[3])
+                holder[one[0]] = f'{name}_{part}'
+            return buffered, position[f'{name}_b']
         buffers += 1
         cells[name] = (arguments.buffer_master, {'A': source, 'Y': buffered})
         for member, pin in members:
@@ -1367,6 +1396,15 @@ def place(arguments):
 
     # a net longer than its driver can drive splits its loads in two along its longer side, and each half
     # that lies away from the driver gets a buffer at its centre, down to short nets
+    def reach_of(buffered):
+        driver = driver_of_patch(buffered)
+        drive = re.search(r'x(\d+)', assigned[driver][3]) if driver is not None else None
+        if drive is not None and int(drive.group(1)) < 2:
+            return arguments.weak_buffer_span
+        if drive is not None and int(drive.group(1)) < 4:
+            return arguments.middle_buffer_span
+        return arguments.buffer_reach
+
     def split(net, origin, loads, reach, depth=0):
         points = [position[name] for name, _ in loads] + [origin]
         if half_perimeter(points) <= reach or depth >= arguments.buffer_depth:
@@ -1375,8 +1413,9 @@ def place(arguments):
             # one load takes a buffer on a long wire only
             x, y = position[loads[0][0]]
             if abs(x - origin[0]) + abs(y - origin[1]) > arguments.buffer_reach:
-                buffered, place = add_buffer((x + origin[0]) / 2, (y + origin[1]) / 2, net, loads)
-                split(buffered, place, loads, arguments.buffer_reach, depth + 1)
+                added = add_buffer((x + origin[0]) / 2, (y + origin[1]) / 2, net, loads)
+                if added is not None:
+                    split(added[0], added[1], loads, reach_of(added[0]), depth + 1)
             return
         xs = [position[name][0] for name, _ in loads]
         ys = [position[name][1] for name, _ in loads]
@@ -1387,30 +1426,67 @@ def place(arguments):
                 continue
             x = sum(position[name][0] for name, _ in half) / len(half)
             y = sum(position[name][1] for name, _ in half) / len(half)
-            buffered, place = add_buffer(x, y, net, half)
-            split(buffered, place, half, arguments.buffer_reach, depth + 1)
+            added = add_buffer(x, y, net, half)
+            if added is not None:
+                split(added[0], added[1], half, reach_of(added[0]), depth + 1)
 
-    # an x1 spare flop that drives many gates, or a long net, first gets a spare buffer beside it
-    flop_output = {pins['QN']: name for name, (master, pins) in cells.items() if 'QN' in pins}
+    def driver_of_patch(net):
+        for name, (master, pins) in cells.items():
+            if pins.get('Y') == net or pins.get('QN') == net:
+                return name
+        return None
+
+    # first the base nets that the patch would lengthen, which take the free buffers nearest them: each is
+    # kept apart from the patch by a spare buffer next to one of its pins, where its driver is weak or it
+    # still drives base loads; a strong driver such as a branch of the reset tree serves the patch as it is
+    isolated = {}
     for net in sorted({value for master, pins in cells.values() for value in pins.values()}):
-        if role(net)[0] in ('clock', 'target'):
+        kind, what = role(net)
+        if kind != 'base':
             continue
+        copy = net in tapped or net in tap_names.values()
         loads = loads_of(net)
         origin = driver_place(net)
         if origin is None or not loads:
             continue
-        if net in flop_output and (len(loads) > arguments.flop_fanout or half_perimeter([position[name] for name, _ in loads] + [origin]) > arguments.buffer_span):
-            net, origin = add_buffer(origin[0], origin[1], net, loads)
-        # a base net that the patch would lengthen is kept apart from it by a spare buffer next to its
-        # driver, where that driver is weak or the net still drives base loads; a strong driver such as a
-        # branch of the reset tree serves the patch as it is
-        kind, what = role(net)
         strength = re.search(r'x(\d+)', driver_masters.get(what, 'x1'))
         weak = strength is None or int(strength.group(1)) < arguments.strong_drive
-        if kind == 'base' and net not in tapped and net not in tap_names.values() and (weak or len(nets.get(what, [])) > 2) and \
-                half_perimeter([position[name] for name, _ in loads] + [origin]) > arguments.isolate_span:
-            net, origin = add_buffer(origin[0], origin[1], net, loads)
-        split(net, origin, loads, arguments.buffer_span)
+        span = half_perimeter([position[name] for name, _ in loads] + [origin])
+        if (weak and len(nets.get(what, [])) > 1 and span > arguments.weak_isolate_span) or \
+                (not copy and len(nets.get(what, [])) > 2 and span > arguments.isolate_span):
+            # a net that no clk path times, such as an APB signal, can take a buffer further away
+            untimed = bool(arrival_rows) and what not in arrival
+            added = add_buffer(origin[0], origin[1], net, loads, near=nets.get(what),
+                               reach=arguments.untimed_buffer_offset if untimed else None)
+            if added is not None:
+                isolated[added[0]] = added[1]
+
+    for net in sorted({value for master, pins in cells.values() for value in pins.values()}):
+        if role(net)[0] in ('clock', 'target'):
+            continue
+        loads = loads_of(net)
+        origin = isolated.get(net) or driver_place(net)
+        if origin is None or not loads:
+            continue
+        # a weak spare, any x1 gate or flop, that drives many gates or a long net gets a buffer beside it
+        # first, so that the long wires hang on the buffer
+        driver = driver_of_patch(net)
+        drive = re.search(r'x(\d+)', assigned[driver][3]) if driver is not None else None
+        if drive is not None and int(drive.group(1)) < 2 and \
+                (len(loads) > arguments.flop_fanout or half_perimeter([position[name] for name, _ in loads] + [origin]) > arguments.weak_buffer_span):
+            added = add_buffer(origin[0], origin[1], net, loads)
+            if added is not None:
+                net, origin = added
+        # an x1 spare left without a buffer drives a shorter net than a buffer or a base cell does
+        driver = driver_of_patch(net)
+        drive = re.search(r'x(\d+)', assigned[driver][3]) if driver is not None else None
+        if drive is not None and int(drive.group(1)) < 2:
+            span = arguments.weak_buffer_span
+        elif drive is not None and int(drive.group(1)) < 4:
+            span = arguments.middle_buffer_span
+        else:
+            span = arguments.buffer_span
+        split(net, origin, loads, span)
     print(f'eco_cone: {buffers} spare buffers added on long patch nets')
 
     # constraints that name new registers take the spares that now hold them
@@ -1572,9 +1648,14 @@ def main():
         parser.add_argument('--sdc-in', help='constraints of the patch, with @NAME for a new register of the RTL')
         parser.add_argument('--sdc-out', help='those constraints with the spares that hold the registers')
         parser.add_argument('--group-fanout', type=int, default=8, help='nets of more cells do not join a group')
+        parser.add_argument('--inverter-master', default='INVx2_ASAP7_75t_L', help='the patch master whose stand-ins serve in pairs where no buffer is near')
         parser.add_argument('--buffer-master', default='BUFx2_ASAP7_75t_L', help='the patch master whose stand-ins serve as buffers')
         parser.add_argument('--buffer-span', type=float, default=70.0, help='um of half-perimeter that a patch cell drives at most')
         parser.add_argument('--buffer-reach', type=float, default=100.0, help='um of half-perimeter that a spare buffer drives at most')
+        parser.add_argument('--weak-buffer-span', type=float, default=50.0, help='um of half-perimeter that an x1 spare drives at most')
+        parser.add_argument('--middle-buffer-span', type=float, default=70.0, help='um of half-perimeter that an x2 spare drives at most')
+        parser.add_argument('--untimed-buffer-offset', type=float, default=60.0, help='um to the buffer that keeps a base net without a clk arrival apart, at most')
+        parser.add_argument('--buffer-offset', type=float, default=25.0, help='um from where a buffer is wanted to the free spare that it would take, at most')
         parser.add_argument('--buffer-depth', type=int, default=2, help='buffer levels added on a net at most')
         parser.add_argument('--buffer-cost', type=float, default=20.0, help='um added for each step down the buffer stand-ins')
         parser.add_argument('--move-radius', type=float, default=30.0)
@@ -1584,8 +1665,9 @@ def main():
         parser.add_argument('--nearest', type=int, default=40, help='spares tried for each cell in the first assignment')
         parser.add_argument('--weak-cost', type=float, default=30.0, help='um added to the distance of a copy with a weak driver')
         parser.add_argument('--strong-drive', type=int, default=4, help='drive strength of a base driver that serves the patch without a buffer, at least')
+        parser.add_argument('--weak-isolate-span', type=float, default=5.0, help='um of half-perimeter beyond which a weak base driver with base loads serves the patch through a buffer')
         parser.add_argument('--isolate-span', type=float, default=15.0, help='um of half-perimeter to a base net\'s driver beyond which the patch joins it through a buffer')
-        parser.add_argument('--flop-fanout', type=int, default=4, help='gates that a spare flop drives without a buffer beside it, at most')
+        parser.add_argument('--flop-fanout', type=int, default=4, help='gates that an x1 spare or a spare flop drives without a buffer beside it, at most')
         parser.add_argument('--slice-width', type=int, default=8, help='registers of one name that go to clusters by bit, at least')
         parser.add_argument('--taps', help='base nets equal to each patch input, from the cone step')
         parser.add_argument('--arrivals', help='arrival of each of those nets in the base layout')

@@ -101,14 +101,17 @@ $(ECO_CONE)/synth.sha256: $(ECO_CONE)/ports.tsv $(ECO_CONE)/cells.txt tools/synt
 $(ECO_CONE)/patch.v: $(ECO_CONE)/synth.sha256
 	PATCH_CELLS=$(ECO_CONE)/cells.txt $(call synth_patch_run,$(ECO_CONE),eco_patch,$(ECO_CONE)/eco_patch.sv,$(ECO_CONE)/patch_synthesis.sdc)
 
+# options of the spare placer beyond its defaults, which count among its inputs
+ECO_PLACE_OPTIONS =
+
 $(ECO_CONE)/place.sha256: $(ECO_CONE)/patch.v $(ECO_CONE)/taps.tsv $(ECO_CONE)/arrivals.tsv $(SYNTH_DIR)/final.def $(STAND_INS) $(ECO_PATCH_SDC) flow/eco_cone.py FORCE
-	$(call hash_inputs,$(ECO_LATE))
+	$(call hash_inputs,$(ECO_LATE) $(ECO_PLACE_OPTIONS))
 
 $(ECO_CONE)/patch.tcl: $(ECO_CONE)/place.sha256
 	python3 flow/eco_cone.py place --layout $(SYNTH_DIR)/final.def --lef-list $(KIT)/lef.list \
 		--patch-netlist $(ECO_CONE)/patch.v --map $(ECO_CONE)/ports.tsv --taps $(ECO_CONE)/taps.tsv --arrivals $(ECO_CONE)/arrivals.tsv --stand-in-file $(STAND_INS) \
 		--late-registers '$(ECO_LATE)' --sdc-in $(ECO_PATCH_SDC) --sdc-out $(ECO_CONE)/patch.sdc \
-		--tcl $@ --report $(ECO_CONE)/spares_used.tsv
+		--tcl $@ --report $(ECO_CONE)/spares_used.tsv $(ECO_PLACE_OPTIONS)
 
 # the patch on its spares, with every cell where it stands
 $(ECO_LAYOUT)/place.sha256: $(ECO_DIR)/base.ok $(FLOW_DIR)/eco.odb $(ECO_CONE)/patch.tcl flow/eco_spares.tcl flow/common.tcl FORCE
