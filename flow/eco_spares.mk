@@ -204,7 +204,9 @@ eco_equiv: eco_spares eco_synth $(ECO_CONE)/register_names.tsv
 # the project's checks on the ECO layout, outside CI
 eco_layout_checks: eco_spares eco_synth eco_masks
 	python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(ECO_SYNTH_DIR)/final.def
-	$(ECO_MAKE) check_routed clock_report path_report scan_test xprop_test assert_test
+	$(ECO_MAKE) check_routed clock_report path_report
+	@# the reset X test reads the synthesized netlist, which eco_synth builds against the block's own constraints
+	$(ECO_MAKE) FUNC_SDC=$(FUNC_SDC) scan_test xprop_test assert_test
 	$(MAKE) --no-print-directory eco_equiv
 	python3 scripts/check_flow.py --row-prefix eco- $(ECO_FLOW)/eco.figures
 	$(ECO_MAKE) handoff
