@@ -242,12 +242,12 @@ S2    serious   The nearest register leaf can be a gated      The ECO stage take
                 leaf or a ``pclk`` leaf, where a count flop   that no clock gate drives, traced back        (clock source of every register),
                 misses its loads or crosses domains           through buffers, two added flops a leaf at    clock arrival of the used flops at
                 unsynchronized; scan shift opens every gate,  most.                                         SS and FF beside the register mean
-                so the scan test passes.                                                                    (run r40)
+                so the scan test passes.                                                                    (runs r40 and r79)
 S3    medium    Spare flops placed before the scan stitch     The pool is placed after the stitch, which    scan shift test on both layouts
                 have a tied clock and stop it; placed after,  leaves ``spare_*`` out, and the scan rule     (256 unused spare flops left out,
-                240 flops stand outside the chains against    and the scan checks name the unused spare     then the 55 used ones in chain 7)
-                the rule that only the reset synchronizers'   flops. Used spare flops are stitched into
-                flops do.                                     a chain in metal.
+                240 flops stand outside the chains against    and the scan checks name the unused spare     then the 69 used ones in 59 links
+                the rule that only the reset synchronizers'   flops. Used spare flops are stitched into     of the ``clk`` chains, run r79)
+                flops do.                                     the chain link nearest each in metal.
 S4    medium    1,000 cells in 40 to 60 clusters give one or  Four flops and 22 gates a cluster, 1.86% of   spare check on the placed and
                 two cells of a type a cluster, and an 8-bit   the cells, the class of late fixes stated     routed layout (every logic cell
                 slice spans 4 to 8 clusters.                  per region.                                   within 24.1 um of a cluster; the
@@ -304,5 +304,6 @@ ECO stage's choice of leaves and by the equivalence proof of the ECO
 netlist, in which every register keeps its clock source. S4 is met for the
 reach (24.1 um) but not for the 40 um of the class, which lies at 52 um for
 the median logic cell, and release 1.3.1 itself needs two to three times the
-class (run record r40 and r41). S5 has no covering run, since 65,535 is out
+class (run records r40 to r44 and r45 to r80): its 633 spares use up every
+buffer spare near the sequencer, which leaves 60 pins over the slew limit. S5 has no covering run, since 65,535 is out
 of reach of a bench run, and stands in the list of open items.

@@ -466,9 +466,11 @@ Changes from release 1.3
 Release 1.3.1 adds FALLBACK_COUNT, a read-only register at 0x048 that the
 core serves (its function is in the release's patched interface, built
 into ``build/eco/src/doc/interface.rst``), as a metal-only change on the
-spares of the release 1.3 layout. Release 1.3.1 is not signed off: setup
-misses by 657 ps at SS and 230 pins break the slew limit (run r44), so its
-views are for the SoC's trial integration only.
+spares of the release 1.3 layout. Release 1.3.1 is not signed off: its
+timing is met (sign-off run r80: setup +10.4 ps, hold +8.1 ps), but 60 pins
+break the slew limit at SS and one the capacitance limit, so its views are
+for the SoC's trial integration only. The count changes in the fifth core
+cycle after a tile's knot write (the patched interface says so).
 
 ==============================  ===========================================================
 view                            change from release 1.3
@@ -477,19 +479,21 @@ view                            change from release 1.3
 ``mahaleb_ccd.lef``
 ``mahaleb_ccd.gds``             M1 to M7 and V1 to V6 only; every base layer, every cell
                                 instance, M8 and M9 equal (``scripts/compare_gds_layers.py``)
-``mahaleb_ccd.v``               709 spares rewired (55 flops in scan chain 7), no cell
-                                added, removed, moved or resized; 924 nets rerouted
+``mahaleb_ccd.v``               633 spares rewired (69 flops, stitched into 59 links of
+                                the ``clk`` chains), no cell added, removed, moved or
+                                resized; 968 nets rerouted
 ``mahaleb_ccd_func.sdc``        adds ``eco/fallback_count.sdc``: a three-cycle path into
                                 the count's next value, a three-period bound from the
                                 transfer registers into the holding register, and no setup
                                 check from ``rst_n`` into the holding register
-``mahaleb_ccd_<corner>.lib``    new; the models differ from the flat layout by up to 6.9 ps
-                                on five APB data inputs, over the 2 ps tolerance
+``mahaleb_ccd_<corner>.lib``    new; within 0.54, 0.56 and 0.40 ps of the flat layout at
+                                SS, TT and FF
 ==============================  ===========================================================
 
-The clock tree is the release 1.3 tree with two added flops at most on 55
-ungated ``clk`` leaves; the used flops' clocks arrive within 11.1 ps (SS) and
-7.3 ps (FF) of the mean register arrival (run r40).
+The clock tree is the release 1.3 tree with two added flops at most on
+ungated ``clk`` leaves; the used flops' clocks arrive within 14.2 ps (SS)
+and 8.9 ps (FF) of the mean register arrival (run r79). Each used flop
+takes the scan-enable net of the base scan flop nearest it.
 
 Changes from release 1.2
 ------------------------

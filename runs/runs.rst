@@ -53,6 +53,12 @@ r41    sign-off r40, recorded    6cf364a      -281      -         -       -     
 r42    clean clone, sign-off     6cf364a      -343      -         -       -         0      -       -
 r43    CI, empty HOME            6cf364a      -         -         -       -         -      -       -
 r44    repeatable ECO, recorded  deef7cb      -657      -18,438   +7.8    -         0      -       -
+r45    ECO taps, local scan      scratch      -725      -20,006   +7.7    -         0      -       -
+r64    ECO rework, loads later   scratch      -101      -806      +1.7    -         0      -       -
+r70    ECO isolation first       scratch      -0.3      -0.3      +8.1    -         0      -       -
+r78    ECO spans by drive        scratch      +2.4      0         +8.1    -         0      -       -
+r79    ECO flow, project build   83b9ecd      +2.4      0         +8.1    -         0      96,499  14,452
+r80    sign-off r79, recorded    83b9ecd      +10.4     -         +8.1    -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -79,6 +85,14 @@ with the feed choice of the next commit's clock-tree stage in the working
 tree. ``runs/signoff.csv`` holds the figures of r33 beside those of r24 for
 ``mahaleb_ccd-eco1``, the release 1.1 configuration at commit a64493a.
 
+Rows r45 to r82 rework the timing of release 1.3.1 (record r45 to r82,
+where every run is listed; the rows here are the ones that set its course):
+r45 to r78 ran in a scratch build beside the project ("scratch") with the working tree
+of the day, r79 and r80 on commit 83b9ecd. r80 ended SIGNOFF FAIL only on
+a stale open-item row for the slack it met; electrical stays open (60 slew
+pins at SS). ``runs/signoff.csv`` holds r80's figures for
+``mahaleb_ccd-eco``.
+
 Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
 also rebuilt and checked release 1.3) (configuration
 ``mahaleb_ccd-eco``, built by ``make eco_spares`` on the layout of r37; r40
@@ -91,4 +105,4 @@ the figures of r37.
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
-r36_spares.rst, r40_eco.rst.
+r36_spares.rst, r40_eco.rst, r45_eco_timing.rst.

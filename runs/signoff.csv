@@ -21,17 +21,17 @@ mahaleb_ccd-eco,bench_window_latency_cycles,21
 mahaleb_ccd-eco,cell_area_um2,14491.1
 mahaleb_ccd-eco,core_area_um2,50078
 mahaleb_ccd-eco,die_area_um2,51057.9
-mahaleb_ccd-eco,excepted_endpoints,1590
+mahaleb_ccd-eco,excepted_endpoints,1602
 mahaleb_ccd-eco,exceptions,19
-mahaleb_ccd-eco,hold_slack_ns,0.007738
+mahaleb_ccd-eco,hold_slack_ns,0.00809
 mahaleb_ccd-eco,max_delays_ns,17.836
 mahaleb_ccd-eco,multicycles,5
 mahaleb_ccd-eco,period_ns,0.709
-mahaleb_ccd-eco,power_mw,236.986
-mahaleb_ccd-eco,setup_slack_ns,-0.656956
-mahaleb_ccd-eco,synth_cells,80963
-mahaleb_ccd-eco,timed_endpoints,64850
-mahaleb_ccd-eco,wire_length_um,696873
+mahaleb_ccd-eco,power_mw,237
+mahaleb_ccd-eco,setup_slack_ns,0.010358
+mahaleb_ccd-eco,synth_cells,82008
+mahaleb_ccd-eco,timed_endpoints,64906
+mahaleb_ccd-eco,wire_length_um,688551
 mahaleb_ccd-eco1,bench_read_latency_cycles,1
 mahaleb_ccd-eco1,bench_tile_cycles,1064
 mahaleb_ccd-eco1,bench_window_latency_cycles,21

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.3.1 | 6cf364a | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r44 of `signoff/mahaleb_ccd_eco.toml` on the build of deef7cb: not signed off, SIGNOFF OPEN, 28 passed: setup missed by 657 ps at SS and the slew limit at 230 pins (open); faults 4 of 4 and mutants pass |
+| 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r80 of `signoff/mahaleb_ccd_eco.toml` on the build of 83b9ecd: not signed off. Timing is met (setup +10.4 ps, hold +8.1 ps over every mode and corner); 60 pins over the slew limit at SS and one over the capacitance limit stay open; 28 checks pass, faults 4 of 4 and mutants among them. The run ended SIGNOFF FAIL only because its list of open items still named the slack, which it then met; that row is gone |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
@@ -38,37 +38,37 @@ At commit 0f64e09, `make signoff` builds and signs off release 1.3 alone,
 at commit f576b64 release 1.2, and at commit a64493a it rebuilds release
 1.0 and applies the 1.1 ECO to it. The release 1.3 figures below come from
 the recorded sign-off run r37 of that layout, which the release run r39
-repeated; those of release 1.3.1 from its recorded sign-off run r44 of
-commit deef7cb and the flow of that run; those of release 1.2 from its run
-r33.
+repeated; those of release 1.3.1 from its recorded sign-off run r80 of
+commit 83b9ecd and the flow of that run (r79); those of release 1.2 from its
+run r33.
 
 ## Targets and results
 
-Release 1.3 meets every target; release 1.3.1 misses setup and the slew
-limit. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
+Release 1.3 meets every target; release 1.3.1 meets timing and misses the
+slew and capacitance limits. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
 `doc/integration.rst`.
 
 | target | limit | release 1.2 | release 1.3 | release 1.3.1 | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +8.0 ps over SS, TT, FF, func and shift | +10.9 ps | -657 ps at SS, -274 ps at TT, -48 ps at FF (sign-off r44) | met by 1.3, missed by 1.3.1 |
-| hold, 8 ps uncertainty, SS to FF | 0 ps | +8.4 ps | +8.1 ps | +7.8 ps (flow) | met |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | 709 ps | setup slack +8.0 ps over SS, TT, FF, func and shift | +10.9 ps | +10.4 ps, the worst over both modes and three corners (sign-off r80) | met |
+| hold, 8 ps uncertainty, SS to FF | 0 ps | +8.4 ps | +8.1 ps | +8.1 ps (sign-off r80) | met |
 | APB clock, scan shift | 5 ns, 10 ns | included in the slack above | the same | the same | met by 1.3 |
 | port budgets (320, 285, 2,500 ps) | as specified | sdc and slack checks pass | the same | the same checks | met |
-| slew, capacitance | Liberty limits | electrical check passes | passes | 230 pins over the slew limit at SS (r44) | met by 1.3, missed by 1.3.1 |
+| slew, capacitance | Liberty limits | electrical check passes | passes | 60 pins over the slew limit at SS, 23 at TT, 8 at FF, one over the capacitance limit (r80) | met by 1.3, missed by 1.3.1 |
 | tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | 1,064 | 1,064 | met |
 | window_latency_cycles | 22 | 21 | 21 | 21 | met |
 | read_latency_cycles | 1 | 1 | 1 | 1 | met |
 | port registers against the mean clock arrival | 30 ps | 24.1 ps (sign-off), 23.6 ps (clock report) | 20.9 ps, 20.3 ps | clocks check passes | met |
 | SRAM clock pins against the mean register arrival, SS and FF | 30 ps | 15.9, 12.6 ps (clock report) | 17.4, 14.8 ps | tree unchanged | met |
 | slew at the SRAM clock pins | 9 to 227 ps (macro view) | 13.4 to 30.4 ps | 13.3 to 30.8 ps | tree unchanged | met |
-| clock skew, insertion delay | reported | 35.2 ps, 262 ps (sign-off); 259.1 ps mean at SS (clock report) | 35.8 ps, 236 ps; 233.8 ps | used flops 11.1 ps SS, 7.3 ps FF from the register mean | recorded |
-| scan_en at the scan enables, shift mode at SS | 10 ns | slack 5,989 ps | slack 5,713 ps | used flops on one scan-enable net (slew over the limit) | met by 1.3 |
+| clock skew, insertion delay | reported | 35.2 ps, 262 ps (sign-off); 259.1 ps mean at SS (clock report) | 35.8 ps, 236 ps; 233.8 ps | used flops 14.2 ps SS, 8.9 ps FF from the register mean | recorded |
+| scan_en at the scan enables, shift mode at SS | 10 ns | slack 5,989 ps | slack 5,713 ps | each used flop on the scan-enable net of the nearest base flop, two added a net at most | met |
 | SLVT share of cells | 28% | 21.64% | 25.55% | 25.55% | met |
 | outline | 1.3 : 1 less the NE keep-out, at most 51,060 um2 | 257.634 by 198.180 um, 51,058 um2 | the same | frozen check | met |
 | starting utilization | 62% | 61.82% (band 60 to 64%) | 61.82%, 63.65% after placement | no cell changed | met |
 | pins and pin order | unchanged from 1.0 | byte-equal | byte-equal, DEF pin shapes equal | frozen check (pins, pin order) | met |
-| spare pool | about 60 clusters, 1.5% of cells, every logic cell within 25 um, 32 flops and 200 gates within 40 um | none | 64 clusters, 1,792 cells (1.86%), 24.1 um at most; the class within 52 um of the median logic cell | 733 patch cells on spares in 42 clusters | met but for the class radius |
-| metal-only change | base layers, M8 and M9 unchanged, only changed nets rerouted | - | - | frozen passes; GDS: only M1 to M7 and V1 to V6 changed; 924 nets rerouted, exactly the changed ones | met |
+| spare pool | about 60 clusters, 1.5% of cells, every logic cell within 25 um, 32 flops and 200 gates within 40 um | none | 64 clusters, 1,792 cells (1.86%), 24.1 um at most; the class within 52 um of the median logic cell | 633 patch cells (69 flops, 232 buffers) on spares in 41 clusters | met but for the class radius |
+| metal-only change | base layers, M8 and M9 unchanged, only changed nets rerouted | - | - | frozen passes; GDS: only M1 to M7 and V1 to V6 changed; 968 nets rerouted, exactly the changed ones | met |
 | keep-out empty of cells, macros and wiring below M5 | empty | floorplan check on the routed DEF | the same | the same | met |
 | signal layers | M1 to M7 | routing check passes | the same | the same | met |
 | withdrawn 256x64 shape | absent | kit set-up check | the same | the same | met |
@@ -81,8 +81,8 @@ limit. Figures of releases 1.0 and 1.1 are in their commits' READMEs and in
 | mutants | 85% all, 70% control | 90% (27 of 30), 100% (20 of 20) | the same | mutants check passes | met |
 | planted faults | each fails its check | 10 of 10 | 10 of 10 | 4 of 4 (3 by the bench, saturation by its proof) | met |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | met |
-| equivalence, routed netlist against RTL | proved | proved with X values free | sign-off equiv passes | proved with X values free against the patched RTL (31 s) | met |
-| timing models against the flat layout | 2 ps | -0.83, +0.41, +0.50 ps | +0.53, +0.55, -0.40 ps | up to 6.86 ps on five APB data inputs | met by 1.3, missed by 1.3.1 |
+| equivalence, routed netlist against RTL | proved | proved with X values free | sign-off equiv passes | proved with X values free against the patched RTL | met |
+| timing models against the flat layout | 2 ps | -0.83, +0.41, +0.50 ps | +0.53, +0.55, -0.40 ps | +0.54, +0.56, -0.40 ps | met |
 
 Two figures are notes rather than targets. The requirements estimate about
 76,000 instances; the block has 81,377 synthesized and 97,398 placed cells (1,792 of them spares),
@@ -182,9 +182,9 @@ r42): release 1.3 ended SIGNOFF PASS with every project check and the
 hand-off views passing, and release 1.3.1 ended SIGNOFF FAIL on its open
 items, its record (the placement did not repeat, since fixed in deef7cb)
 and the saturation fault (the make recipe echoed the fault's message,
-fixed in 647061e). No clean clone of the later commits was run. `make ci`
-at 6cf364a passed 10 steps of 10 in 28.6 minutes with an empty HOME (run
-r43).
+fixed in 647061e). `make ci` at 6cf364a passed 10 steps of 10 in 28.6
+minutes with an empty HOME (run r43). The runs of the later commits are
+in `runs/runs.rst`.
 
 ## Closed and open items
 
@@ -198,25 +198,28 @@ insertion traced (one tree level fewer than release 1.2) and a trial fix
 that raised it left out; the hand-off views with pins and pin order
 unchanged. The design review lists S1 to S7 with their checks.
 
-Release 1.3.1 (commit 6cf364a) is not signed off. Its ECO flow, the
-patch, the equivalence proof, the frozen check, the mask comparison, the
-rerouted-net check, the scan test through all chains and the four planted
-faults pass, but these stand in `signoff/pending`:
+Release 1.3.1 (commit 83b9ecd, sign-off run r80) is not signed off. Its
+timing is met in both modes at SS, TT and FF (setup +10.4 ps, hold +8.1
+ps), and its ECO flow, the patch, the equivalence proof, the frozen check,
+the mask comparison (M1 to M7 and V1 to V6 only), the rerouted-net check
+(968 nets, exactly the changed ones), the scan test through all chains, the
+hand-off views (models within 0.6 ps of the flat layout), the four planted
+faults and the saturation proof pass. The first layout of 1.3.1 (6cf364a,
+runs r40 to r44) missed setup by up to 657 ps; runs r45 to r80 reworked the
+RTL of the patch and the ECO stage (run record r45 to r80): the core now
+answers FALLBACK_COUNT like TILE_COUNT and the change sits on a gate pin
+off the critical path, the knot write enters one register, the count loads
+in the fifth cycle after it from load registers of its own, the patch takes
+each input from the nearest proved-equal base net at the arrival the base
+layout gives it, and the placer keeps bits, buffers and weak base nets
+together. This stands in `signoff/pending`:
 
-- Setup misses by 657 ps at SS, 274 ps at TT and 48 ps at FF (recorded
-  sign-off run r44), and 230 pins break the slew limit. An earlier
-  placement (run r41) missed by 281 ps; it depended on Python's string
-  hashing and could not be repeated, so the placer now breaks ties in a
-  fixed order (commit deef7cb). The change needs 384 gates and 55 flops on
-  spares, two to three times the class the pool was sized for; the two
-  AOI22 and two OAI22 a cluster spread it over 39 clusters, and the holding
-  register's spare multiplexer and the count's load enable add 10 to 20 x1
-  and buffer stages to single-cycle paths. The used flops' scan enables all
-  hang on one net. The count is pipelined with a multicycle path and the
-  holding register's select bounded by its handshake, in
-  `eco/fallback_count.sdc`, each with its reason.
-- The timing models of release 1.3.1 differ from its flat layout by up to
-  6.9 ps on five APB data inputs, over the 2 ps tolerance.
+- 60 pins over the slew limit at SS (23 at TT, 8 at FF) and one over the
+  capacitance limit, on nets of the count's load registers and first-tile
+  flag that x1 and x2 spares carry across several clusters. The patch takes
+  633 spares (69 flops, 232 of them buffers), which uses up every buffer
+  spare within 25 um of the sequencer; the pool was sized for 32 flops and
+  200 gates.
 
 What else remains unchecked, weaker or estimated:
 
@@ -225,6 +228,12 @@ What else remains unchecked, weaker or estimated:
 - The saturation of FALLBACK_COUNT is proved by k-induction on the
   sequencer alone, with the clock gates passing every edge; no bench run
   reaches 65,535.
+- Release 1.3.1 tests a swath's first tile with ``snap_left`` in place of a
+  compare of the snapshot's column with 0. The two agree because the
+  snapshot registers both together; a bench assertion checks it at every
+  knot write of the twelve runs, and no proof covers it. Its multicycle
+  path into the next count rests on the check that spaces knot writes
+  sixteen cycles apart, as before.
 - Mutants: 27 of 30; survivors 5 and 21 of the sequencer and 17, a macro
   gate enable held at 1 that changes only power (as in release 1.2).
 - The crossings check passes with the reset pins' test-mode bypass listed as
