@@ -59,6 +59,10 @@ r70    ECO isolation first       scratch      -0.3      -0.3      +8.1    -     
 r78    ECO spans by drive        scratch      +2.4      0         +8.1    -         0      -       -
 r79    ECO flow, project build   83b9ecd      +2.4      0         +8.1    -         0      96,499  14,452
 r80    sign-off r79, recorded    83b9ecd      +10.4     -         +8.1    -         0      -       -
+r83    clean clone, sign-off     f5d43f9      -         -         -       -         -      -       -
+r84    CI, empty HOME            f5d43f9      -         -         -       -         -      -       -
+r85    slack, electrical only    f5d43f9      +10.4     -         +8.1    -         -      -       -
+r86    clean clone, sign-off     f5d43f9      +10.4     -         +8.1    -         0      97,398  14,491
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -92,6 +96,21 @@ of the day, r79 and r80 on commit 83b9ecd. r80 ended SIGNOFF FAIL only on
 a stale open-item row for the slack it met; electrical stays open (60 slew
 pins at SS). ``runs/signoff.csv`` holds r80's figures for
 ``mahaleb_ccd-eco``.
+
+Rows r83 to r86 check commit f5d43f9. r83, ``make signoff`` in a clean
+clone, stopped at the sign-off of release 1.3: its faults check could not
+copy the project because the disk was full (``No space left on device``).
+It was not counted, and the clone was deleted. r84 is ``make ci`` in a clean
+clone with an empty HOME: 10 steps of 10 passed in 28.1 minutes. r85 ran
+only the slack and electrical checks of ``mahaleb_ccd-eco`` against the new
+open-item list: slack passed (45 of 45), electrical stayed open. r86 is
+``make signoff`` in a clean clone of f5d43f9, 92 minutes with 8 sign-off
+jobs and 4 flow threads: release 1.3 ended SIGNOFF PASS (29 passed, setup
++10.9 ps, hold +8.1 ps), release 1.3.1 ended SIGNOFF OPEN (29 passed,
+electrical open with 60, 23 and 8 slew pins at SS, TT and FF and one
+capacitance pin, setup +10.4 ps, hold +8.1 ps, 968 nets rerouted), and every
+project check and ECO check passed, the bad-input cases failing as they
+should. Its figures equal those of r37 and r80.
 
 Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
 also rebuilt and checked release 1.3) (configuration

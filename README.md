@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r80 of `signoff/mahaleb_ccd_eco.toml` on the build of 83b9ecd: not signed off. Timing is met (setup +10.4 ps, hold +8.1 ps over every mode and corner); 60 pins over the slew limit at SS and one over the capacitance limit stay open; 28 checks pass, faults 4 of 4 and mutants among them. The run ended SIGNOFF FAIL only because its list of open items still named the slack, which it then met; that row is gone |
+| 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, as a metal-only ECO on the spares of the 1.3 layout | recorded run r80 of `signoff/mahaleb_ccd_eco.toml` on the build of 83b9ecd: not signed off. Timing is met (setup +10.4 ps, hold +8.1 ps over every mode and corner); 60 pins over the slew limit at SS and one over the capacitance limit stay open; 28 checks pass, faults 4 of 4 and mutants among them. The run ended SIGNOFF FAIL only because its list of open items still named the slack, which it then met; that row is gone, and the clean-clone run r86 of f5d43f9 ends SIGNOFF OPEN with electrical the only open check |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
 | 1.1 | a64493a | ties in the peak search go to the shift nearest the prior, as a functional ECO on the routed 1.0 layout | release run r26 of its `signoff/mahaleb_ccd_eco.toml`: SIGNOFF PASS |
@@ -183,8 +183,12 @@ hand-off views passing, and release 1.3.1 ended SIGNOFF FAIL on its open
 items, its record (the placement did not repeat, since fixed in deef7cb)
 and the saturation fault (the make recipe echoed the fault's message,
 fixed in 647061e). `make ci` at 6cf364a passed 10 steps of 10 in 28.6
-minutes with an empty HOME (run r43). The runs of the later commits are
-in `runs/runs.rst`.
+minutes with an empty HOME (run r43). In a clean clone of commit f5d43f9,
+`make signoff` ran 92 minutes (run r86): release 1.3 ended SIGNOFF PASS (29
+passed), release 1.3.1 ended SIGNOFF OPEN with only electrical open (29
+passed), and every project check, hand-off check and ECO check passed, with
+the figures of this README. `make ci` at f5d43f9 passed 10 steps of 10 in
+28.1 minutes with an empty HOME (run r84).
 
 ## Closed and open items
 
