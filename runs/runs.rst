@@ -63,6 +63,11 @@ r83    clean clone, sign-off     f5d43f9      -         -         -       -     
 r84    CI, empty HOME            f5d43f9      -         -         -       -         -      -       -
 r85    slack, electrical only    f5d43f9      +10.4     -         +8.1    -         -      -       -
 r86    clean clone, sign-off     f5d43f9      +10.4     -         +8.1    -         0      97,398  14,491
+r87    ECO, nets by need         scratch      -69.3     -164.5    +8.1    -         0      -       -
+r88    ECO, bits to the middle   scratch      -56.8     -166.4    +3.3    -         0      -       -
+r89    ECO, nets by need, near   scratch      -3.6      -3.6      +8.1    -         0      -       -
+r90    ECO, r89 and complements  scratch      -41.9     -44.2     +3.5    -         0      -       -
+r91    ECO, complements alone    scratch      -41.2     -91.2     +2.8    -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -112,6 +117,12 @@ capacitance pin, setup +10.4 ps, hold +8.1 ps, 968 nets rerouted), and every
 project check and ECO check passed, the bad-input cases failing as they
 should. Its figures equal those of r37 and r80.
 
+Rows r87 to r91 are ECO flow runs on copies of r86's build, each with one
+change to the spare placer, aimed at the slew and capacitance misses of
+release 1.3.1 (record r87 to r91). Each lowered the pins over a limit (35
+to 48 in the flow, against 52 for r79) and missed setup by 3.6 to 69.3 ps,
+so none was kept, and the item stays open with the figure of r80.
+
 Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
 also rebuilt and checked release 1.3) (configuration
 ``mahaleb_ccd-eco``, built by ``make eco_spares`` on the layout of r37; r40
@@ -124,4 +135,4 @@ the figures of r37.
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
-r36_spares.rst, r40_eco.rst, r45_eco_timing.rst.
+r36_spares.rst, r40_eco.rst, r45_eco_timing.rst, r87_eco_electrical.rst.

@@ -1,0 +1,90 @@
+r87 to r91: release 1.3.1, the slew and capacitance misses
+==========================================================
+
+Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
+by the clean-clone run r86) met timing and left the electrical check open:
+
+::
+
+    slew/func/SS         60 pins over; worst spare_c27_oai22_1/A1 0.6232 ns (at most 0.32)
+    capacitance/func/SS  1 pins over; worst spare_c24_xnor2_0/Y 51.33 fF (at most 46.08)
+    slew/func/TT         23 pins over
+    slew/func/FF         8 pins over
+
+Cause
+-----
+
+The 60 pins lie on 15 nets. Five are the outputs of the count's load
+registers and the knot-write step register (``fallback_load``,
+``fallback_keep_running``, ``fallback_move``, ``fallback_steps[0]``), each
+carried by an XNOR2, AND2 or OR2 stand-in buffer to the field bits of its
+byte. The other ten belong to the next count: the first-tile flag and eight
+nets of the adder and its saturation, driven by x1 NAND2, NOR2 and INVx2
+stand-ins. Their half-perimeters are 123 to 263 um. The field bits follow
+the read-answer pins of their bits, which the base layout spread over the
+core, so the 16 bit slices sit in 16 clusters over about 160 by 140 um, and
+every net that reaches all bits of a byte spans that area.
+
+A timing query of r86's routed database at SS (the flow's own database and
+parasitics, worst setup slack through each driver) gave +27 ps for
+``fallback_load[1]``, +63 ps for ``fallback_steps[0]``, +145 ps and +151 ps
+for the other load registers, and +327 to +1,082 ps for the next count's
+nets, whose paths have three cycles.
+
+A net of that span needs a driver in its middle, and the middle has none
+left: 18 clusters (c24 to c26, c31 to c34, c38, c42 to c46, c48 to c51 and
+c58) hold no free buffer, inverter or two-input gate, only flops and ties.
+About 80 spares that can serve as buffers (AND2, OR2, XNOR2 and inverter
+pairs) remain, all in the clusters around the patch. A tree rooted in the
+middle with its buffers in those clusters still spans the whole area at its
+root.
+
+Runs
+----
+
+Each run is the ECO stage and its routing (``build/eco/flow/eco.odb``) on a
+copy of r86's build, with one change to the spare placer. Figures are the
+flow's own at SS in the functional mode, with the pins over a Liberty limit
+at SS and FF from ``eco.figures``. None was kept.
+
+=====  ==============================================================  ========  ========  ======  ======
+run    change against r79                                              WNS (ps)  TNS (ps)  limits  hold
+=====  ==============================================================  ========  ========  ======  ======
+r79    (the released placement)                                        +2.4      0         52      +8.1
+r87    single-cycle nets buffered first, longest first; a group        -69.3     -164.5    35      +8.1
+       without a near spare split again; nets of three-cycle paths
+       last, with two buffer levels more and buffers up to 60 um away
+r88    the read-answer pins' fan-in weighted 1 instead of 4            -56.8     -166.4    39      +3.3
+r89    r87 with buffers of three-cycle nets within 25 um as for        -3.6      -3.6      48      +8.1
+       the others
+r90    r89, and an inverter on a patch input left out where a base     -41.9     -44.2     37      +3.5
+       net holds the complement (125 such nets proved, 38 inverters
+       left out)
+r91    the complements of r90 alone                                    -41.2     -91.2     39      +2.8
+=====  ==============================================================  ========  ========  ======  ======
+
+r87 gave the load registers the buffers in the middle, but the next count's
+buffers, now up to 60 um from where they were wanted, lengthened its path
+from ``fallback_running[1]`` to ``fallback_next[12]`` to 2,383 ps against
+2,314 ps required over three cycles, through an XOR2 stand-in that drove
+42 fF at 531 ps of slew. r89 kept those buffers within 25 um: the slack
+came back to -3.6 ps (``fallback_running[7]`` into ``u_apb.hold_q[7]``)
+with 48 pins. r88 pulled the bits toward the middle, which left the read
+path from ``fallback_running[3]`` to ``u_apb.hold_q[3]`` 57 ps short. The
+complements of r90 and r91 removed 38 of the patch's 98 inverters, and the
+annealing then placed the bits anew: in r90 it put ``fallback_running[0]``
+in cluster c62 at the north end of the core, 42 ps short on its read path,
+and in r91 the path from ``fallback_load[1]`` to ``fallback_running[12]``
+missed by 41 ps. Each change that lowered the pins lengthened a path
+elsewhere, as r74, r76, r77, r81 and r82 had before (record r45 to r82).
+
+Result
+------
+
+The electrical item stays in ``signoff/pending`` with the figure of r80 and
+the cause above, and release 1.3.1 is handed off from the layout of r79.
+The spare pool of release 1.3 gives each cluster one BUFx2 and one BUFx4; a
+change that reaches read-answer pins spread over the core needs more
+buffers in the clusters of the logic regions than that. No run here was
+signed off, and the flow's pin count is not the sign-off's (r79 gave 52 in
+the flow and 60 at sign-off).

@@ -223,7 +223,14 @@ together. This stands in `signoff/pending`:
   flag that x1 and x2 spares carry across several clusters. The patch takes
   633 spares (69 flops, 232 of them buffers), which uses up every buffer
   spare within 25 um of the sequencer; the pool was sized for 32 flops and
-  200 gates.
+  200 gates. The 15 nets reach every bit of a byte, and the bits follow
+  read-answer pins spread over about 160 by 140 um, in the middle of which
+  18 clusters have no free buffer, inverter or two-input gate left. Ten
+  later attempts on the patch and its placer (runs r74, r76, r77, r81, r82
+  and r87 to r91, records r45 to r82 and r87 to r91) each missed setup by
+  3.6 ps or more, eight of them with fewer pins over a limit, so the item
+  stays open with the figure of r80, and release 1.3.1 is handed off from
+  the layout of r79.
 
 What else remains unchecked, weaker or estimated:
 
