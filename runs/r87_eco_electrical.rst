@@ -1,4 +1,4 @@
-r87 to r91: release 1.3.1, the slew and capacitance misses
+r87 to r92: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -43,9 +43,9 @@ Runs
 ----
 
 Each run is the ECO stage and its routing (``build/eco/flow/eco.odb``) on a
-copy of r86's build, with one change to the spare placer. Figures are the
-flow's own at SS in the functional mode, with the pins over a Liberty limit
-at SS and FF from ``eco.figures``. None was kept.
+copy of r86's build, with one change to the spare placer (r92 also to the
+patch). Figures are the flow's own at SS in the functional mode, with the
+pins over a Liberty limit at SS and FF from ``eco.figures``. None was kept.
 
 =====  ==============================================================  ========  ========  ======  ======
 run    change against r79                                              WNS (ps)  TNS (ps)  limits  hold
@@ -61,6 +61,9 @@ r90    r89, and an inverter on a patch input left out where a base     -41.9    
        net holds the complement (125 such nets proved, 38 inverters
        left out)
 r91    the complements of r90 alone                                    -41.2     -91.2     39      +2.8
+r92    the patch's RTL changed: the adder counts on a copy of the      +2.0      0         47      +6.2
+       running field (16 flops more, loaded with it), and only the
+       fields that the read answer takes go to clusters by bit
 =====  ==============================================================  ========  ========  ======  ======
 
 r87 gave the load registers the buffers in the middle, but the next count's
@@ -77,6 +80,17 @@ in cluster c62 at the north end of the core, 42 ps short on its read path,
 and in r91 the path from ``fallback_load[1]`` to ``fallback_running[12]``
 missed by 41 ps. Each change that lowered the pins lengthened a path
 elsewhere, as r74, r76, r77, r81 and r82 had before (record r45 to r82).
+
+r92 tried to take the next count's nets off the spread bits: the adder adds
+to ``fallback_total``, a copy of the running field that loads in the same
+cycle (a bench assertion would hold the two equal), and its multicycle path
+starts at the copy. Timing was met (+2.0 ps), but the 34 registers of the
+copy and the next count found no room together, since each cluster holds
+four flops, and the patch spread over 45 clusters; the adder's nets still
+spanned up to 311 um, and the read-answer select, which the patch decodes
+from ten address nets and sends to the changed pins, now missed as well.
+With 47 pins over a limit against 52 it did not justify a new RTL patch,
+so its bench and equivalence were not run and it was not kept.
 
 Result
 ------
