@@ -1,4 +1,4 @@
-r87 to r92: release 1.3.1, the slew and capacitance misses
+r87 to r93: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -43,8 +43,8 @@ Runs
 ----
 
 Each run is the ECO stage and its routing (``build/eco/flow/eco.odb``) on a
-copy of r86's build, with one change to the spare placer (r92 also to the
-patch). Figures are the flow's own at SS in the functional mode, with the
+copy of r86's build, with one change to the spare placer (r92 and r93 also
+to the patch). Figures are the flow's own at SS in the functional mode, with the
 pins over a Liberty limit at SS and FF from ``eco.figures``. None was kept.
 
 =====  ==============================================================  ========  ========  ======  ======
@@ -64,6 +64,7 @@ r91    the complements of r90 alone                                    -41.2    
 r92    the patch's RTL changed: the adder counts on a copy of the      +2.0      0         47      +6.2
        running field (16 flops more, loaded with it), and only the
        fields that the read answer takes go to clusters by bit
+r93    r89, r90 and r92 together                                       -2.4      -2.4      35      +0.1
 =====  ==============================================================  ========  ========  ======  ======
 
 r87 gave the load registers the buffers in the middle, but the next count's
@@ -90,7 +91,10 @@ four flops, and the patch spread over 45 clusters; the adder's nets still
 spanned up to 311 um, and the read-answer select, which the patch decodes
 from ten address nets and sends to the changed pins, now missed as well.
 With 47 pins over a limit against 52 it did not justify a new RTL patch,
-so its bench and equivalence were not run and it was not kept.
+so its bench and equivalence were not run and it was not kept. r93 put
+the changes of r89, r90 and r92 together: 35 pins, hold met by 0.1 ps,
+and setup missed by 2.4 ps on the base path from ``tile_count[12]`` into
+``tile_count[31]``, which the patch loads. It came no nearer to none.
 
 Result
 ------

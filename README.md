@@ -225,12 +225,12 @@ together. This stands in `signoff/pending`:
   spare within 25 um of the sequencer; the pool was sized for 32 flops and
   200 gates. The 15 nets reach every bit of a byte, and the bits follow
   read-answer pins spread over about 160 by 140 um, in the middle of which
-  18 clusters have no free buffer, inverter or two-input gate left. Of
-  eleven later attempts on the patch and its placer (runs r74, r76, r77,
-  r81, r82 and r87 to r92, records r45 to r82 and r87 to r92), ten missed
-  setup by 3.6 ps or more and the last met it with 47 pins over a limit in
-  the flow against 52, so the item stays open with the figure of r80, and
-  release 1.3.1 is handed off from the layout of r79.
+  18 clusters have no free buffer, inverter or two-input gate left. Twelve
+  later attempts on the patch and its placer (runs r74, r76, r77, r81, r82
+  and r87 to r93, records r45 to r82 and r87 to r93) left 35 to 61 pins
+  over a limit in the flow, against 52, and all but one missed setup, so
+  the item stays open with the figure of r80, and release 1.3.1 is handed
+  off from the layout of r79.
 
 What else remains unchecked, weaker or estimated:
 
