@@ -219,8 +219,9 @@ layout gives it, and the placer keeps bits, buffers and weak base nets
 together. This stands in `signoff/pending`:
 
 - 60 pins over the slew limit at SS (23 at TT, 8 at FF) and one over the
-  capacitance limit, on nets of the count's load registers and first-tile
-  flag that x1 and x2 spares carry across several clusters. The patch takes
+  capacitance limit, on nets of the count's load registers, first-tile
+  flag, adder and saturation that x1 and x2 spares carry across several
+  clusters. The patch takes
   633 spares (69 flops, 232 of them buffers), which uses up every buffer
   spare within 25 um of the sequencer; the pool was sized for 32 flops and
   200 gates. The 15 nets reach every bit of a byte, and the bits follow
