@@ -1,4 +1,4 @@
-r87 to r94: release 1.3.1, the slew and capacitance misses
+r87 to r95: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -43,9 +43,10 @@ Runs
 ----
 
 Each run is the ECO stage and its routing (``build/eco/flow/eco.odb``) on a
-copy of r86's build, with one change to the spare placer (r92 and r93 also
-to the patch). Figures are the flow's own at SS in the functional mode, with the
-pins over a Liberty limit at SS and FF from ``eco.figures``. None was kept.
+copy of r86's build, with one change to the spare placer or its options
+(r92 and r93 also to the patch). Figures are the flow's own at SS in the
+functional mode, with the pins over a Liberty limit at SS and FF from
+``eco.figures``. None was kept.
 
 =====  ==============================================================  ========  ========  ======  ======
 run    change against r79                                              WNS (ps)  TNS (ps)  limits  hold
@@ -65,6 +66,7 @@ r92    the patch's RTL changed: the adder counts on a copy of the      +2.0     
        running field (16 flops more, loaded with it), and only the
        fields that the read answer takes go to clusters by bit
 r93    r89, r90 and r92 together                                       -2.4      -2.4      35      +0.1
+r95    no base net kept apart from the patch by a buffer               -42.2     -62.9     75      +8.1
 =====  ==============================================================  ========  ========  ======  ======
 
 r87 gave the load registers the buffers in the middle, but the next count's
@@ -111,6 +113,20 @@ and not only rerouted. The sign-off extraction read 0.6232 ns where the
 flow read 438 ps at that pin, so the sign-off margin is smaller still.
 Slack was unchanged (+2.4 ps, hold +8.1 ps), since no worst path runs
 through those nets. No layout was routed this way.
+
+Run r95 asked where the middle clusters' buffers had gone. In r79's patch,
+154 of its 239 buffer cells stand in the 18 middle clusters. 53 buffers
+keep a base net apart from the patch, 51 of them in those clusters and 46
+for one or two patch loads: the APB transfer address, the snapshot flags,
+the held pass and the APB state. r95 took out that isolation
+(``--weak-isolate-span`` and ``--isolate-span`` at 1e9), so the patch's own
+nets got the freed buffers (204 against 179). The pins on spares fell only
+from 52 to 46, while 29 base pins went over the slew limit (``_094888_/Y``
+and its loads at 390 ps, ``u_apb.xfer_address[8]`` at 355 ps), and setup
+missed by 42.2 ps on the base path from ``u_sequencer.snap_previous[1]``,
+whose x1 flop now drove 11.9 fF at 149 ps, into the warp grid's macro. The
+isolation buffers are needed where they are, and the buffers that they hold
+would not have closed the patch's nets. It was not kept.
 
 The electrical item stays in ``signoff/pending`` with the figure of r80 and
 the cause above, and release 1.3.1 is handed off from the layout of r79.
