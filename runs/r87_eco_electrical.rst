@@ -1,4 +1,4 @@
-r87 to r95: release 1.3.1, the slew and capacitance misses
+r87 to r96: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -127,6 +127,20 @@ missed by 42.2 ps on the base path from ``u_sequencer.snap_previous[1]``,
 whose x1 flop now drove 11.9 fF at 149 ps, into the warp grid's macro. The
 isolation buffers are needed where they are, and the buffers that they hold
 would not have closed the patch's nets. It was not kept.
+
+Run r96, a query of the pin places in r86's ECO database, asked whether
+spare flops could stand in for the missing buffers, since the middle
+clusters still hold 40 of their 72 flops. The 12 nets that carry the
+flow's 52 pins reach 2 to 6 load cells each, in 24 clusters between x 94
+and 245 um and y 11 and 150 um. Keeping every load within 60 um of a
+driver takes 39 leaf drivers, and a level above them to reach those from
+one root. A flop adds a cycle for each level and takes a clock leaf (two
+added sinks a leaf at most) and a scan link. The load registers could take
+two such levels within the five cycles from the knot write to the load, but
+the next count's nets lie inside the three-cycle path of the adder, which
+would have to be pipelined across the spread bits as well. That is a new
+design of the count with some 50 flops more, each with its clock leaf and
+scan link, so no layout was built this way.
 
 The electrical item stays in ``signoff/pending`` with the figure of r80 and
 the cause above, and release 1.3.1 is handed off from the layout of r79.

@@ -72,6 +72,7 @@ r92    ECO, adder on a copy      scratch      +2.0      0         +6.2    -     
 r93    ECO, r89, r90 and r92     scratch      -2.4      -2.4      +0.1    -         0      -       -
 r94    timing query, wire RC     scratch      +2.4      0         +8.1    -         -      -       -
 r95    ECO, base nets not kept   scratch      -42.2     -62.9     +8.1    -         0      -       -
+r96    pin query, flop drivers   scratch      -         -         -       -         -      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -123,7 +124,7 @@ should. Its figures equal those of r37 and r80.
 
 Rows r87 to r93 are ECO flow runs on copies of r86's build, each with a
 change to the spare placer or the patch, aimed at the slew and capacitance
-misses of release 1.3.1 (record r87 to r95). r87 to r91 lowered the pins
+misses of release 1.3.1 (record r87 to r96). r87 to r91 lowered the pins
 over a limit (35 to 48 in the flow, against 52 for r79) and missed setup
 by 3.6 to 69.3 ps; r92 met setup with 47 pins, and r93, the changes of
 r89, r90 and r92 together, missed it by 2.4 ps with 35. None was kept, and
@@ -134,13 +135,20 @@ the 12 nets that carry the flow's 52 limit pins was cut to 0.35 and their
 capacitance to 0.9 of the extracted values, about what routing them on M6
 and M7 would give. 24 pins stayed over a limit (worst 382 ps), so moving
 those nets to the upper layers alone can't close the item (record r87 to
-r95).
+r96).
 
 Row r95 is an ECO flow run on a copy of r86's build in which no base net
 was kept apart from the patch by a buffer, which frees the 51 buffers that
 did so in the 18 middle clusters. It left 75 pins over a limit (46 on
 spares, 29 on base pins) and missed setup by 42.2 ps on a base path, so
-it was not kept (record r87 to r95).
+it was not kept (record r87 to r96).
+
+Row r96 is a query of the load pins of those 12 nets in r86's ECO
+database: they need 39 leaf drivers within 60 um of their loads, and the
+next count's nets lie inside the three-cycle adder path, so spare flops,
+the only spares left in the middle clusters (40 of 72), can't stand in for
+the missing buffers without a new, pipelined count with some 50 flops more
+(record r87 to r96).
 
 Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
 also rebuilt and checked release 1.3) (configuration
