@@ -1,4 +1,4 @@
-r87 to r96: release 1.3.1, the slew and capacitance misses
+r87 to r97: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -141,6 +141,22 @@ the next count's nets lie inside the three-cycle path of the adder, which
 would have to be pipelined across the spread bits as well. That is a new
 design of the count with some 50 flops more, each with its clock leaf and
 scan link, so no layout was built this way.
+
+Run r97, a query of the places of the field registers in r86's ECO build
+(``build/eco/cone/spares_used.tsv`` and ``register_names.tsv``), weighed one
+form of such a count: the count kept in one place, with a copy of each
+field bit beside its read-answer pin that loads from it in every cycle, so
+that no load or adder net reaches the bits. The 32 field bits stand in 23
+clusters between x 83 and 246 um and y 11 and 189 um. From the best single
+place (x 174, y 76 um) the farthest bit lies 132 um away (Manhattan) and
+the mean 96 um, and from any place on a 2 um grid over that area at least
+19 of the 32 bits lie more than 60 um away, so most copy nets would need a
+repeater flop as well, each with its clock leaf and scan link. The central
+count itself (32 field and 16 next-count flops) takes at least 12 clusters
+at four flops a cluster, so its own load and adder nets again cross several
+clusters of the middle, where no buffer is free. The form moves the spread
+from the control nets onto the data nets and adds at least 51 flops (32
+copies and 19 repeaters) to the patch's 69; it was not built.
 
 The electrical item stays in ``signoff/pending`` with the figure of r80 and
 the cause above, and release 1.3.1 is handed off from the layout of r79.

@@ -228,7 +228,7 @@ together. This stands in `signoff/pending`:
   read-answer pins spread over about 160 by 140 um, in the middle of which
   18 clusters have no free buffer, inverter or two-input gate left. Twelve
   later attempts on the patch and its placer (runs r74, r76, r77, r81, r82
-  and r87 to r93, records r45 to r82 and r87 to r96) left 35 to 61 pins
+  and r87 to r93, records r45 to r82 and r87 to r97) left 35 to 61 pins
   over a limit in the flow, against 52, and all but one missed setup. A
   timing query with the nets' wire resistance cut to upper-layer values
   (r94) still left 24, since the x1 drivers sit near their capacitance
@@ -237,6 +237,11 @@ together. This stands in `signoff/pending`:
   pins, and missed setup by 42.2 ps. A query of the nets' loads (r96)
   found that they need 39 leaf drivers within 60 um, where the middle
   clusters have only flops left, which would take a new, pipelined count.
+  One such form, the count kept in one place with a copy of each field bit
+  at its read-answer pin (r97, a query of the bits' places), was not built:
+  at least 19 of the 32 bits lie over 60 um from any one place, so the
+  copies would need repeater flops too, and the central count's own nets
+  would again cross the middle clusters.
   So the item stays open with the figure of r80, and release 1.3.1 is handed
   off from the layout of r79.
 
