@@ -1,4 +1,4 @@
-r87 to r97: release 1.3.1, the slew and capacitance misses
+r87 to r99: release 1.3.1, the slew and capacitance misses
 ==========================================================
 
 Sign-off run r80 of release 1.3.1 (layout of r79, built again byte for byte
@@ -157,6 +157,55 @@ at four flops a cluster, so its own load and adder nets again cross several
 clusters of the middle, where no buffer is free. The form moves the spread
 from the control nets onto the data nets and adds at least 51 flops (32
 copies and 19 repeaters) to the patch's 69; it was not built.
+
+Runs r98 and r99 tried the one form left that needs no more flops than
+the patch has: a count whose field registers are free to leave their
+read-answer pins. The patch was changed in a scratch copy (not kept): the
+APB slave gives the sequencer ``cmd_waiting`` (its synchronized request
+toggle differs from its acknowledge), and while a FALLBACK_COUNT read waits
+for the core or is answered the load waits in a register of its own
+(``fallback_due``), so both fields hold still for the two cycles before the
+holding register takes them. The swath field's load registers follow the
+first-tile flag instead of a shift of their own (67 new registers against
+69). Two bench assertions were added, one that no field changes at the edge
+before the holding register takes a FALLBACK_COUNT answer and one that no
+load waits into the next knot write; the bench was not run, since no layout
+came near closing. The constraints gave the fields' read paths two cycles
+(``set_multicycle_path 2``, hold at the launching edge) and the read address
+into the load decision two core periods, by the argument of the holding
+register's select; a first run without that second constraint missed by
+526 ps on the crossing from ``u_apb.xfer_address[0]``. The spare placer took
+the nets that the fields drive at weight 1 instead of 4.
+
+=====  ==============================================================  ========  ========  ======  ======
+run    change against r79 (flow figures, as above)                     WNS (ps)  TNS (ps)  limits  hold
+=====  ==============================================================  ========  ========  ======  ======
+r98    held read window, fields' nets at weight 1                      -24.9     -86.1     32      +4.5
+r99a   r98, the read-answer gates left out of those nets' cost         -180.0    -716.6    36      +5.9
+r99b   r98, those nets at weight 0                                     -293.7    -1230.1   53      +5.0
+r99c   r99a, nets of four cells or more costed from their driver       -181.9    -685.2    64      +5.4
+r99d   r99c, the registers held at their first places                  -196.3    -996.2    97      +2.9
+r99e   r99a, the load registers' nets costed from their driver         -283.0    -1193.5   32      +4.1
+=====  ==============================================================  ========  ========  ======  ======
+
+r98 missed setup by 24.9 ps from the request synchronizer
+(``u_apb.u_sync_request.stage2_q``) into a load register and left 32 pins
+over a limit, against 52 for r79. The fields did not gather: in r99a, with
+nothing pulling them toward the read-answer gates, the 67 registers still
+stood in 33 clusters between x 85 and 246 um and y 11 and 173 um, and 8
+nets carried its 36 pins: the byte-wide load and hold nets (209 to 246 um
+of half-perimeter) and four nets of the adder (134 to 218 um). A
+half-perimeter cost does not pull a load inside the box of a net's other
+loads, so the annealing leaves the bits where it finds room, and with four
+flops a cluster the 67 registers take 18 clusters at the least. r99d held
+them where the first assignment put them, 18 clusters within 116 by 94 um,
+and the spread moved onto the other nets, as r97 foresaw: the read-answer
+select and adder nets grew to 122 to 317 um of half-perimeter and the nets
+from the fields to their read-answer gates to 106 to 191 um, 97 pins in
+all. No run came
+nearer closing than r98, so none was kept, and the patch stays that of r79.
+The held read window shortens no net that the pool's buffers can't reach;
+it moves the fields, and their read nets then need the buffers instead.
 
 The electrical item stays in ``signoff/pending`` with the figure of r80 and
 the cause above, and release 1.3.1 is handed off from the layout of r79.

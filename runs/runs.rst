@@ -74,6 +74,8 @@ r94    timing query, wire RC     scratch      +2.4      0         +8.1    -     
 r95    ECO, base nets not kept   scratch      -42.2     -62.9     +8.1    -         0      -       -
 r96    pin query, flop drivers   scratch      -         -         -       -         -      -       -
 r97    place query, one copy     scratch      -         -         -       -         -      -       -
+r98    ECO, held read window     scratch      -24.9     -86.1     +4.5    -         0      -       -
+r99    ECO, count gathered       scratch      -180.0    -716.6    +5.9    -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -125,7 +127,7 @@ should. Its figures equal those of r37 and r80.
 
 Rows r87 to r93 are ECO flow runs on copies of r86's build, each with a
 change to the spare placer or the patch, aimed at the slew and capacitance
-misses of release 1.3.1 (record r87 to r97). r87 to r91 lowered the pins
+misses of release 1.3.1 (record r87 to r99). r87 to r91 lowered the pins
 over a limit (35 to 48 in the flow, against 52 for r79) and missed setup
 by 3.6 to 69.3 ps; r92 met setup with 47 pins, and r93, the changes of
 r89, r90 and r92 together, missed it by 2.4 ps with 35. None was kept, and
@@ -142,21 +144,32 @@ Row r95 is an ECO flow run on a copy of r86's build in which no base net
 was kept apart from the patch by a buffer, which frees the 51 buffers that
 did so in the 18 middle clusters. It left 75 pins over a limit (46 on
 spares, 29 on base pins) and missed setup by 42.2 ps on a base path, so
-it was not kept (record r87 to r97).
+it was not kept (record r87 to r99).
 
 Row r96 is a query of the load pins of those 12 nets in r86's ECO
 database: they need 39 leaf drivers within 60 um of their loads, and the
 next count's nets lie inside the three-cycle adder path, so spare flops,
 the only spares left in the middle clusters (40 of 72), can't stand in for
 the missing buffers without a new, pipelined count with some 50 flops more
-(record r87 to r97).
+(record r87 to r99).
 
 Row r97 is a query of the field registers' places in r86's ECO build,
 which weighed a count kept in one place with a copy of each field bit
 beside its read-answer pin: from any place at least 19 of the 32 bits lie
 over 60 um away (the farthest 132 um from the best place), so the copies
 would need repeater flops and the central count's own nets would again
-cross the middle clusters; it was not built (record r87 to r97).
+cross the middle clusters; it was not built (record r87 to r99).
+
+Rows r98 and r99 are ECO flow runs on a copy of r86's build with a changed
+patch: a FALLBACK_COUNT read that waits for the core holds the count's
+load back, so the fields' read paths take two cycles and the fields may
+leave their read-answer pins. r98 left 32 pins over a limit in the flow
+and missed setup by 24.9 ps. Row r99 gives the first of five placer
+variants (r99a to r99e in the record) that tried to gather the count, since
+its bits still spread over some 33 clusters: they left 32 to 97 pins and
+missed setup by 180.0 to 293.7 ps, and where the bits were held together
+the read-answer select and read nets grew instead. None was
+kept (record r87 to r99).
 
 Rows r36 to r39 are release 1.3, r40 to r44 release 1.3.1 (r42 and r43
 also rebuilt and checked release 1.3) (configuration

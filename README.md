@@ -226,10 +226,10 @@ together. This stands in `signoff/pending`:
   spare within 25 um of the sequencer; the pool was sized for 32 flops and
   200 gates. The 15 nets reach every bit of a byte, and the bits follow
   read-answer pins spread over about 160 by 140 um, in the middle of which
-  18 clusters have no free buffer, inverter or two-input gate left. Twelve
-  later attempts on the patch and its placer (runs r74, r76, r77, r81, r82
-  and r87 to r93, records r45 to r82 and r87 to r97) left 35 to 61 pins
-  over a limit in the flow, against 52, and all but one missed setup. A
+  18 clusters have no free buffer, inverter or two-input gate left. Fourteen
+  later attempts on the patch and its placer (runs r74, r76, r77, r81, r82,
+  r87 to r93, r98 and r99, records r45 to r82 and r87 to r99) left 32 to 97
+  pins over a limit in the flow, against 52, and all but one missed setup. A
   timing query with the nets' wire resistance cut to upper-layer values
   (r94) still left 24, since the x1 drivers sit near their capacitance
   limits, and a run that took the 51 buffers keeping base nets apart in
@@ -241,7 +241,12 @@ together. This stands in `signoff/pending`:
   at its read-answer pin (r97, a query of the bits' places), was not built:
   at least 19 of the 32 bits lie over 60 um from any one place, so the
   copies would need repeater flops too, and the central count's own nets
-  would again cross the middle clusters.
+  would again cross the middle clusters. A patch that holds the count's
+  load back while a FALLBACK_COUNT read waits, so that the fields' read
+  paths take two cycles and the fields may leave their read-answer pins
+  (r98, r99), left 32 pins and missed setup by 24.9 ps at best: the bits
+  still spread over some 33 clusters, and where they were held together
+  the read-answer select and read nets grew instead.
   So the item stays open with the figure of r80, and release 1.3.1 is handed
   off from the layout of r79.
 
