@@ -193,8 +193,9 @@ r98 missed setup by 24.9 ps from the request synchronizer
 over a limit, against 52 for r79. The fields did not gather: in r99a, with
 nothing pulling them toward the read-answer gates, the 67 registers still
 stood in 33 clusters between x 85 and 246 um and y 11 and 173 um, and 8
-nets carried its 36 pins: the byte-wide load and hold nets (209 to 246 um
-of half-perimeter) and four nets of the adder (134 to 218 um). A
+nets carried its 36 pins: three byte-wide load and hold nets (209 to 246
+um of half-perimeter), three nets of the next count (134 to 246 um), one of
+the read-answer select (186 um) and one from a field bit (233 um). A
 half-perimeter cost does not pull a load inside the box of a net's other
 loads, so the annealing leaves the bits where it finds room, and with four
 flops a cluster the 67 registers take 18 clusters at the least. r99d held
