@@ -212,7 +212,7 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv ci_eco_flow
+CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv saturation eco_cases
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -242,7 +242,7 @@ signoff: final
 	$(MAKE) --no-print-directory check_floorplan check_routed check_spares clock_report path_report scan_test xprop_test assert_test equiv duty_count
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff_eco eco_checks
+	$(MAKE) --no-print-directory saturation eco_cases
 
 include tools/equiv.mk
 include flow/clocks.mk
@@ -268,3 +268,18 @@ duty_count:
 power_table:
 	@test -n "$(POWER_BEFORE)" || { echo "power_table: set POWER_BEFORE to the earlier run's sign-off folder"; exit 1; }
 	python3 scripts/power_table.py --before $(POWER_BEFORE) --after $(BUILD)/signoff/$(TOP) --duty $(POWER_DIR)/duty/duty.tsv
+
+# the running field of FALLBACK_COUNT holds at 65,535, proved on the sequencer, since no bench run reaches it
+SATURATION_DIR = $(BUILD)/saturation
+
+.PHONY: saturation
+saturation:
+	rm -rf $(SATURATION_DIR)
+	mkdir -p $(SATURATION_DIR)
+	cp rtl/ccd_pkg.sv rtl/ccd_clock_gate.sv rtl/ccd_sequencer.sv proofs/fallback_saturation.sv \
+		proofs/fallback_saturation.sby $(SATURATION_DIR)/
+	@cd $(SATURATION_DIR) && sby -f fallback_saturation.sby > sby.log 2>&1 \
+		|| { tail -n 4 sby.log; echo "saturation: the saturation of FALLBACK_COUNT is not proved"; exit 1; }
+	@grep -q 'DONE (PASS' $(SATURATION_DIR)/sby.log \
+		|| { tail -n 4 $(SATURATION_DIR)/sby.log; echo "saturation: the saturation of FALLBACK_COUNT is not proved"; exit 1; }
+	@tail -n 2 $(SATURATION_DIR)/sby.log

@@ -54,7 +54,7 @@ to registers of the ``pclk`` domain end in the access phase's first cycle,
 except that an access started within 30 ns (six ``pclk`` cycles) after
 ``presetn`` rises waits, at most five cycles, until the slave has left its own
 reset.
-Accesses that need the core (commit, event clear, core status and knots) hold
+Accesses that need the core (commit, event clear, core status, the fallback count and knots) hold
 ``apb_pready`` low until the core answers, usually 4 to 8 ``pclk`` cycles.
 
 Registers
@@ -65,23 +65,25 @@ listed read 0 and ignore writes. An address not in the table ends with
 ``PSLVERR`` and reads 0. A write to a read-only register is ignored without
 error.
 
-=======  =============  ======  =======  ===============================================
-address  name           access  reset    function
-=======  =============  ======  =======  ===============================================
-0x000    ID             RO      -        0x4D43_4344
-0x010    AMP_SHIFT      RW      6        [3:0] amplitude shift of the chips
-0x014    SCORE_MIN      RW      0x4000   [15:0] least score of a valid knot (unsigned)
-0x018    TILES_PER_ROW  RW      64       [6:0] tiles in a row, 1 to 64; 0 and above 64 mean 64
-0x020    COMMIT         WO      -        [0] commit the three fields above, [1] swath start
-0x024    STATUS         RO      -        [0] core in reset, [1] commit pending
-0x030    EVENTS         RO/W1C  0        event flags, below; writing 1 clears (core)
-0x034    EVENT_ENABLE   RW      0        [4:0] events that raise irq
-0x040    TILE_COUNT     RO      0        tiles whose last beat has left (core)
-0x044    LATENCY        RO      0        [7:0] read, [15:8] window latency in cycles,
-                                         [31:16] cycles between the last two pass starts (core)
-0x800    KNOT           RO      -        knot ``k`` at 0x800 + 8 k (bits 31:0) and
-                                         0x804 + 8 k (bits 63:32), ``k`` from 0 to 255 (core)
-=======  =============  ======  =======  ===============================================
+=======  ==============  ======  =======  ===============================================
+address  name            access  reset    function
+=======  ==============  ======  =======  ===============================================
+0x000    ID              RO      -        0x4D43_4344
+0x010    AMP_SHIFT       RW      6        [3:0] amplitude shift of the chips
+0x014    SCORE_MIN       RW      0x4000   [15:0] least score of a valid knot (unsigned)
+0x018    TILES_PER_ROW   RW      64       [6:0] tiles in a row, 1 to 64; 0 and above 64 mean 64
+0x020    COMMIT          WO      -        [0] commit the three fields above, [1] swath start
+0x024    STATUS          RO      -        [0] core in reset, [1] commit pending
+0x030    EVENTS          RO/W1C  0        event flags, below; writing 1 clears (core)
+0x034    EVENT_ENABLE    RW      0        [4:0] events that raise irq
+0x040    TILE_COUNT      RO      0        tiles whose last beat has left (core)
+0x044    LATENCY         RO      0        [7:0] read, [15:8] window latency in cycles,
+                                          [31:16] cycles between the last two pass starts (core)
+0x048    FALLBACK_COUNT  RO      0        [15:0] knots fallen back in the current swath, held at
+                                          65,535, [31:16] the count of the previous swath (core)
+0x800    KNOT            RO      -        knot ``k`` at 0x800 + 8 k (bits 31:0) and
+                                          0x804 + 8 k (bits 63:32), ``k`` from 0 to 255 (core)
+=======  ==============  ======  =======  ===============================================
 
 ``k`` is the warp grid address ``{row parity, column, chip}``; the knot word
 is given in the specification. Registers marked core are served by the core:
@@ -141,11 +143,28 @@ output credits                               a group is issued only with a free 
 commit and a tile boundary in one cycle      the commit applies to the next tile that starts after the
                                              cycle in which the core takes it; the tile starting in
                                              that cycle keeps the previous set
+swath start and the previous swath's last    the count follows the tiles, so the last tile of the
+tile's knot write, in either order           previous swath adds to that swath's running count
+                                             however late its knots are written, and the first
+                                             tile of the new swath moves the count to
+                                             FALLBACK_COUNT[31:16] at its own knot write
+FALLBACK_COUNT read in the core cycle of a   the count changes in the second cycle after the knot
+knot write or the one after it               write, and the core captures both fields in the cycle in
+                                             which it takes the read, so a read taken in the write's
+                                             cycle or the one after it returns the count before the
+                                             write, never a torn word
+swath start, a fallback of the previous      the read returns the count of the tiles whose knots are
+swath's last tile and a FALLBACK_COUNT       written by then: the last tile's fallbacks in bits 15:0
+read together                                until the new swath's first tile writes its knots, and
+                                             bits 31:16 still the swath before; the commit itself
+                                             never moves the count
+FALLBACK_COUNT at 65,535 and a further       the running field stays at 65,535, and a swath's
+fallback                                     first tile still moves it to bits 31:16 and restarts
 commit or event clear while the core is      the access ends with PSLVERR and has no effect
 in reset
-core status or knot read while the core      the access ends with PSLVERR and reads 0
-is in reset, or when the core enters
-reset before it answers
+core status, FALLBACK_COUNT or knot read     the access ends with PSLVERR and reads 0
+while the core is in reset, or when the
+core enters reset before it answers
 APB write and read of one pclk register      APB is one access at a time; a read returns the last
                                              written value
 EVENTS clear and a new event in one cycle    the new event stays set

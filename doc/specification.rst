@@ -193,6 +193,52 @@ reset does stall.
 The knots of a tile are written once both streams have ended the tile, and
 only after the pass of the previous tile has loaded its knots.
 
+Fallback count
+~~~~~~~~~~~~~~
+
+The sequencer counts the knots that fell back to the prior, for each swath.
+A tile adds 0, 1 or 2, one for each of its two knots whose valid bit is
+clear, and the count shows it from the second cycle after the tile's lower
+knot is written to the warp grid: the knot write, the tile's fallbacks and
+its first-tile test are registered in the cycle of the write, and both
+fields load in the cycle after it. Knot writes lie at least three cycles
+apart (idle, upper knot, lower knot), so each load ends before the next
+knot write is registered. The count has two
+16-bit fields, read together in FALLBACK_COUNT:
+
+=======  ==========  ========================================================
+bits     field       meaning
+=======  ==========  ========================================================
+15:0     running     knots fallen back in the current swath, held at 65,535
+31:16    previous    the final running count of the previous swath
+=======  ==========  ========================================================
+
+A swath's first tile is the tile whose own snapshot is row 0, column 0,
+which after a reset is the first tile and later the first tile after a
+commit with swath start. At that tile's knot write the previous field takes
+the running count and the running field restarts from the tile's own
+fallbacks. The boundary follows the tiles and not the commit, because with a
+slow reference stream the next swath's first beat can be taken, and the
+swath start take effect, before the previous swath's last tile has written
+its knots. After a reset both fields are 0, so the previous field of the
+first swath reads 0.
+
+The core answers a FALLBACK_COUNT read with the count, in the cycle of the
+request as it answers TILE_COUNT, and the APB slave's holding register takes
+that answer as it takes any other.
+
+The running field holds at 65,535 rather than wrapping, so a long swath over
+water reads as saturated and not as a small count. 16 bits hold 256 full
+rows of 64 tiles with both knots fallen back. ``rst_n`` clears both fields,
+and ``presetn`` leaves them.
+
+Both fields stand behind a register gate of their own, since they load
+once a tile (section Power, register groups). The gate opens in
+the cycle after a knot write and while the synchronized core reset is high,
+since the reset is synchronous and a closed gate would miss it. The read
+answer is an ordinary single-cycle path of ``clk`` from the fields to the
+core's holding register.
+
 Warp grid and warp
 ------------------
 

@@ -86,6 +86,7 @@ module ccd_apb
   logic                  hit_event_enable;
   logic                  hit_tile_count;
   logic                  hit_latency;
+  logic                  hit_fallback_count;
   logic                  hit_knot;
   logic                  needs_core;
   logic                  unmapped;
@@ -153,17 +154,19 @@ module ccd_apb
   assign hit_event_enable = word_aligned && (word == 10'h00D);
   assign hit_tile_count = word_aligned && (word == 10'h010);
   assign hit_latency = word_aligned && (word == 10'h011);
+  assign hit_fallback_count = word_aligned && (word == 10'h012);
   assign hit_knot = word_aligned && word[9];
 
   assign unmapped = !(hit_id || hit_amp_shift || hit_score_min || hit_tiles_per_row || hit_commit || hit_status
-                      || hit_events || hit_event_enable || hit_tile_count || hit_latency || hit_knot);
+                      || hit_events || hit_event_enable || hit_tile_count || hit_latency || hit_fallback_count
+                      || hit_knot);
 
   // a commit or clear with nothing to do, and writes to read-only registers, stay local
   always_comb begin
     if (apb_pwrite) begin
       needs_core = (hit_commit && apb_pwdata[0]) || (hit_events && apb_pwdata[EVENT_BITS-1:0] != '0);
     end else begin
-      needs_core = hit_tile_count || hit_latency || hit_knot;
+      needs_core = hit_tile_count || hit_latency || hit_fallback_count || hit_knot;
     end
   end
 

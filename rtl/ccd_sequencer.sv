@@ -83,6 +83,7 @@ module ccd_sequencer
   localparam logic [1:0] CMD_READ = 2'd2;
 
   localparam logic [9:0] LATENCY_WORD = 10'h011;
+  localparam logic [9:0] FALLBACK_COUNT_WORD = 10'h012;
 
   typedef enum logic [1:0] {
     PASS_IDLE,
@@ -172,6 +173,16 @@ module ccd_sequencer
   logic [7:0]  read_latency;
   logic [7:0]  window_latency;
   logic [31:0] tile_count;
+
+  logic [1:0]  knot_fallbacks;
+  logic        swath_first;
+  logic        fallback_take;
+  logic [1:0]  fallback_knots;
+  logic        fallback_first;
+  logic [16:0] fallback_sum;
+  logic        fallback_clk;
+  logic [15:0] fallback_running;
+  logic [15:0] fallback_previous;
 
   logic [EVENT_BITS-1:0] event_set;
   logic [EVENT_BITS-1:0] event_clear;
@@ -580,6 +591,50 @@ module ccd_sequencer
     end
   end
 
+  // knot fallback count
+  // a tile adds one for each of its two knots whose valid bit is clear. the swath's first tile is the
+  // one whose own snapshot was row 0, column 0, so the count follows the tiles and not the commit: with
+  // a slow reference stream the next swath's start can take effect before the last tile of the
+  // previous swath writes its knots. the knot write, its fallbacks and the first-tile test are
+  // registered, and both fields load in the cycle after, so the count shows a knot write from the
+  // second cycle after it.
+  assign knot_fallbacks = 2'(!knot_upper[49]) + 2'(!knot_lower[49]);
+  assign swath_first = !snap_previous[knot_parity] && (snap_column[knot_parity] == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fallback_take <= 1'b0;
+    end else begin
+      fallback_take <= knot_take;
+    end
+    fallback_knots <= knot_fallbacks;
+    fallback_first <= swath_first;
+  end
+
+  // the running field holds at 65,535 rather than wrapping
+  assign fallback_sum = 17'(fallback_running) + 17'(fallback_knots);
+
+  // both fields load once a tile, so they take a register gate; it opens on rst_n too, since the
+  // reset is synchronous and a closed gate would miss it
+  ccd_clock_gate u_fallback_gate (
+    .clk     (clk),
+    .enable  (rst || fallback_take),
+    .scan_en (scan_en),
+    .gclk    (fallback_clk)
+  );
+
+  always_ff @(posedge fallback_clk) begin
+    if (rst) begin
+      fallback_running <= '0;
+      fallback_previous <= '0;
+    end else if (fallback_first) begin
+      fallback_running <= 16'(fallback_knots);
+      fallback_previous <= fallback_running;
+    end else begin
+      fallback_running <= fallback_sum[15:0] | {16{fallback_sum[16]}};
+    end
+  end
+
   // event flags
   always_comb begin
     event_set = '0;
@@ -650,7 +705,13 @@ module ccd_sequencer
           cmd_done = 1'b1;
         end else if (cmd_start && cmd_kind == CMD_READ && !cmd_address[9]) begin
           cmd_done = 1'b1;
-          cmd_rdata = (cmd_address == LATENCY_WORD) ? {pass_interval, window_latency, read_latency} : tile_count;
+          if (cmd_address == LATENCY_WORD) begin
+            cmd_rdata = {pass_interval, window_latency, read_latency};
+          end else if (cmd_address == FALLBACK_COUNT_WORD) begin
+            cmd_rdata = {fallback_previous, fallback_running};
+          end else begin
+            cmd_rdata = tile_count;
+          end
         end
       end
       SERVE_FREEZE: begin

@@ -123,3 +123,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/gate_core_config_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fallback_boundary_at_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fallback_one_per_tile.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fallback_reset_error_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fallback_no_saturation.patch"
+command = "make saturation"
+says = "is not proved"

@@ -247,6 +247,10 @@ package ccd_ref_model;
       return new_faulty || ref_faulty;
     endfunction
 
+    function int fallback_knots();
+      return int'(!knot[0][KNOT_VALID]) + int'(!knot[1][KNOT_VALID]);
+    endfunction
+
     function void compute_knots();
       int prior_line;
       int prior_pixel;
@@ -501,6 +505,8 @@ package ccd_ref_model;
     int row;
     int column;
     bit restart;
+    int fallback_running;
+    int fallback_previous;
 
     function new();
       reset();
@@ -513,6 +519,8 @@ package ccd_ref_model;
       row = 0;
       column = 0;
       restart = 1;
+      fallback_running = 0;
+      fallback_previous = 0;
     endfunction
 
     function void commit(int new_amp_shift, int new_score_min, int new_tiles_per_row, bit swath_start);
@@ -526,6 +534,10 @@ package ccd_ref_model;
 
     function int row_length();
       return (tiles_per_row == 0 || tiles_per_row > 64) ? 64 : tiles_per_row;
+    endfunction
+
+    function logic [31:0] fallback_count();
+      return {16'(fallback_previous), 16'(fallback_running)};
     endfunction
 
     function void process(ccd_tile tile);
@@ -553,6 +565,14 @@ package ccd_ref_model;
       tile.score_min = score_min;
 
       tile.compute_knots();
+
+      // fallback count, moved to the previous field by a swath's first tile
+      if (row == 0 && column == 0) begin
+        fallback_previous = fallback_running;
+        fallback_running = tile.fallback_knots();
+      end else begin
+        fallback_running = clamp(fallback_running + tile.fallback_knots(), 0, 65535);
+      end
 
       // knot substitution
       left_upper = tile.left_flag ? grid[knot_address(row, column - 1, 0)] : tile.knot[0];

@@ -13,6 +13,7 @@ module mahaleb_ccd_tb;
   localparam logic [11:0] ADDR_EVENT_ENABLE = 12'h034;
   localparam logic [11:0] ADDR_TILE_COUNT = 12'h040;
   localparam logic [11:0] ADDR_LATENCY = 12'h044;
+  localparam logic [11:0] ADDR_FALLBACK_COUNT = 12'h048;
   localparam logic [11:0] ADDR_KNOT = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4344;
@@ -321,6 +322,12 @@ module mahaleb_ccd_tb;
       return entry;
     endfunction
 
+    // a true shift of two lines in the upper chip, and of two pixels in the lower chip,
+    // puts the peak on the search edge, so the chip's knot falls back
+    static function tile_entry edge_tile(string name, int scene, int origin_y, int origin_x, int edges);
+      return scene_tile(name, scene, STYLE_TEXTURE, origin_y, origin_x, edges > 0 ? 2 : 0, 0, 0, edges > 1 ? -2 : 0, 0, 0, 0);
+    endfunction
+
     static function tile_entry random_tile(string name, int generator, int origin_y, int origin_x);
       int shift_y;
       int shift_x;
@@ -384,6 +391,14 @@ module mahaleb_ccd_tb;
     entry.events[EVENT_KNOT_FALLBACK] = entry.tile.fallback;
     entry.events[EVENT_TILE_DONE] = 1;
     entries.push_back(entry);
+  endfunction
+
+  function automatic void plan_fallbacks(string name, int scene, int origin_y, int origin_x, int knots);
+    tile_entry entry;
+    entry = stimulus::edge_tile(name, scene, origin_y, origin_x, knots);
+    plan(entry);
+    if (entry.tile.fallback_knots() != knots)
+      fail($sformatf("%s has %0d knots fallen back in the model, expected %0d", name, entry.tile.fallback_knots(), knots));
   endfunction
 
   function automatic void set_framing(tile_entry entry, int stream, int last_beat, bit missing);
@@ -848,6 +863,7 @@ module mahaleb_ccd_tb;
     wait_pclk(12);
     apb_master::check_register(ADDR_EVENTS, {27'd0, expected_events}, "EVENTS", 1);
     apb_master::check_register(ADDR_TILE_COUNT, 32'(expected_tile_count), "TILE_COUNT");
+    apb_master::check_register(ADDR_FALLBACK_COUNT, model.fallback_count(), "FALLBACK_COUNT");
     apb_master::check_register(ADDR_STATUS, 32'd0, "STATUS", 1);
     wait_pclk(2);
     if (irq !== |(expected_events & staged_enable))
@@ -859,8 +875,8 @@ module mahaleb_ccd_tb;
     end
   endtask
 
-  task automatic commit_config(int amp_shift, int score_min, int tiles_per_row, bit swath_start);
-    wait_streams_idle();
+  task automatic commit_config(int amp_shift, int score_min, int tiles_per_row, bit swath_start, bit wait_idle = 1);
+    if (wait_idle) wait_streams_idle();
     apb_master::apb_write(ADDR_AMP_SHIFT, 32'(amp_shift), 1);
     apb_master::apb_write(ADDR_SCORE_MIN, 32'(score_min), 1);
     apb_master::apb_write(ADDR_TILES_PER_ROW, 32'(tiles_per_row), 1);
@@ -1144,6 +1160,7 @@ module mahaleb_ccd_tb;
     gap_percent[1] = 35;
     ready_percent = 70;
     commit_config(5, 'h3800, 3, 1);
+    plan_fallbacks("edge peaks", 48, 0, 96, 2);
     plan_row(3, 3, 0);
     plan_row(3, 3, 1);
 
@@ -1158,6 +1175,7 @@ module mahaleb_ccd_tb;
     apb_master::check_register(ADDR_EVENTS, 32'd0, "EVENTS in core reset", 1);
     apb_master::check_slave_error(ADDR_TILE_COUNT, 0);
     apb_master::check_slave_error(ADDR_LATENCY, 0);
+    apb_master::check_slave_error(ADDR_FALLBACK_COUNT, 0);
     apb_master::check_slave_error(ADDR_KNOT + 12'd8, 0);
     apb_master::check_slave_error(ADDR_KNOT + 12'd12, 0);
     apb_master::check_slave_error(ADDR_EVENTS, 1);
@@ -1172,6 +1190,8 @@ module mahaleb_ccd_tb;
     core_reset_release();
     apb_master::apb_access(ADDR_TILE_COUNT, 0, 0, data, error, waits, aborted, start_time, end_time);
     if (!error && data !== 32'd0) fail($sformatf("TILE_COUNT reads %0d right after rst_n", data));
+    apb_master::apb_access(ADDR_FALLBACK_COUNT, 0, 0, data, error, waits, aborted, start_time, end_time);
+    if (!error && data !== 32'd0) fail($sformatf("FALLBACK_COUNT reads %h right after rst_n", data));
     plan_row(3, 3, 2);
     check_quiet();
     commit_config(7, 'h2000, 2, 1);
@@ -1271,6 +1291,7 @@ module mahaleb_ccd_tb;
     apb_master::apb_read(ADDR_EVENT_ENABLE, data, 1);
     if (data !== 32'd0) fail("EVENT_ENABLE not cleared by presetn");
     plan_row(3, 3, 5);
+    plan_fallbacks("edge peak", 49, 384, 0, 1);
     check_quiet();
 
     // irq falls with presetn
@@ -1384,7 +1405,7 @@ module mahaleb_ccd_tb;
   task automatic test_apb();
     logic [31:0] data;
     int address;
-    logic [11:0] unmapped [14];
+    logic [11:0] unmapped [13];
 
     // reset values
     apb_master::check_register(ADDR_ID, ID_VALUE, "ID", 1);
@@ -1393,6 +1414,7 @@ module mahaleb_ccd_tb;
     apb_master::check_register(ADDR_EVENTS, 32'd0, "EVENTS", 1);
     apb_master::check_register(ADDR_TILE_COUNT, 32'd0, "TILE_COUNT");
     apb_master::check_register(ADDR_LATENCY, 32'd0, "LATENCY");
+    apb_master::check_register(ADDR_FALLBACK_COUNT, 32'd0, "FALLBACK_COUNT");
 
     // field widths
     apb_master::apb_write(ADDR_AMP_SHIFT, 32'hffff_fff5, 1);
@@ -1418,13 +1440,15 @@ module mahaleb_ccd_tb;
     apb_master::apb_write(ADDR_STATUS, 32'hffff_ffff, 1);
     apb_master::apb_write(ADDR_TILE_COUNT, 32'hffff_ffff);
     apb_master::apb_write(ADDR_LATENCY, 32'hffff_ffff);
+    apb_master::apb_write(ADDR_FALLBACK_COUNT, 32'hffff_ffff);
     apb_master::check_register(ADDR_ID, ID_VALUE, "ID", 1);
     apb_master::check_register(ADDR_STATUS, 32'd0, "STATUS", 1);
     apb_master::check_register(ADDR_TILE_COUNT, 32'd0, "TILE_COUNT");
     apb_master::check_register(ADDR_LATENCY, 32'd0, "LATENCY");
+    apb_master::check_register(ADDR_FALLBACK_COUNT, 32'd0, "FALLBACK_COUNT");
 
     // unmapped addresses
-    unmapped = '{12'h004, 12'h008, 12'h00c, 12'h01c, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h048, 12'h04c,
+    unmapped = '{12'h004, 12'h008, 12'h00c, 12'h01c, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h04c,
                  12'h050, 12'h100, 12'h400, 12'h7fc};
     foreach (unmapped[i]) begin
       apb_master::check_slave_error(unmapped[i], 0);
@@ -1496,6 +1520,9 @@ module mahaleb_ccd_tb;
     end
     apb_master::apb_write(ADDR_KNOT + 12'd16, 32'hdead_beef);
     apb_master::read_knot(2, 0);
+    apb_master::apb_write(ADDR_FALLBACK_COUNT, 32'h0000_0000);
+    apb_master::check_register(ADDR_FALLBACK_COUNT, model.fallback_count(), "FALLBACK_COUNT after a write");
+    if (model.fallback_count() == 0) fail("FALLBACK_COUNT is 0 in the model, so the write to it is not checked");
 
     // extreme amplitude shifts
     commit_config(0, 'h4000, 2, 1);
@@ -1508,6 +1535,7 @@ module mahaleb_ccd_tb;
   task automatic test_swath();
     tile_entry entry;
     int offset_lane [2];
+    int last;
     gap_percent[0] = 5;
     gap_percent[1] = 25;
     ready_percent = 85;
@@ -1540,6 +1568,35 @@ module mahaleb_ccd_tb;
     commit_config(5, 'h2000, 2, 1);
     plan_row(2, 3, 7);
     plan_row(1, 3, 8);
+    check_quiet();
+
+    // slow reference stream across a swath start. the next swath's first tile passes the
+    // new pass's skid buffer while the reference stream still carries the last tile of this
+    // swath, so the swath start takes effect before that last tile writes its knots
+    gap_percent[0] = 0;
+    gap_percent[1] = 75;
+    commit_config(6, 'h3000, 3, 1);
+    plan_fallbacks("swath of two, first", 66, 512, 0, 2);
+    plan_fallbacks("swath of two, last", 67, 512, 32, 1);
+    last = entries.size() - 1;
+    while (!(entries[last].started[0] && entries[last].started[1])) @(posedge clk);
+    commit_config(6, 'h3000, 3, 1, 0);
+    plan_fallbacks("after slow swath", 68, 576, 0, 0);
+    while (stream_index[1] <= last) @(posedge clk);
+    gap_percent[1] = 25;
+    $display("slow tile ended on the reference stream at new tile %0d beat %0d", stream_index[0], stream_beat[0]);
+    if (stream_index[0] <= last || (stream_index[0] == last + 1 && stream_beat[0] < 3))
+      fail("the next swath's first tile did not pass the new pass's skid buffer before the slow tile ended");
+    check_quiet();
+
+    // swath starts in consecutive tiles at full rate, so the middle swath holds one tile
+    gap_percent[1] = 0;
+    commit_config(6, 'h3000, 3, 1);
+    plan_fallbacks("swath of one", 69, 576, 32, 2);
+    last = entries.size() - 1;
+    while (!(entries[last].started[0] && entries[last].started[1])) @(posedge clk);
+    commit_config(6, 'h3000, 3, 1, 0);
+    plan_fallbacks("after swath of one", 70, 576, 64, 1);
     check_quiet();
   endtask
 
