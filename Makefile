@@ -157,7 +157,8 @@ check_routed: $(SYNTH_DIR)/final.def
 	bash flow/kit_setup.sh $(KIT) $(MACROS) > /dev/null
 
 # spare pool on the placed and the routed layout
-# a copy with spares in a halo, off their tie net and loaded must fail
+# a copy with spares in a halo, off their tie net and loaded must fail, and one with a middle cluster short of
+# an x8 driver
 SPARES_CASES = $(BUILD)/spares_cases
 
 check_spares: $(FLOW_DIR)/placed.odb $(SYNTH_DIR)/final.def
@@ -167,7 +168,11 @@ check_spares: $(FLOW_DIR)/placed.odb $(SYNTH_DIR)/final.def
 	python3 tests/cases/spares_bad.py $(SYNTH_DIR)/final.def $(SPARES_CASES)/bad.def halo input output
 	@if python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(SPARES_CASES)/bad.def > $(SPARES_CASES)/bad.log 2>&1; \
 		then cat $(SPARES_CASES)/bad.log; echo "spares_bad: a bad pool passed"; exit 1; fi
-	@grep 'check_spares: FAIL' $(SPARES_CASES)/bad.log
+	@grep "check_spares: FAIL" $(SPARES_CASES)/bad.log
+	python3 tests/cases/spares_bad.py $(SYNTH_DIR)/final.def $(SPARES_CASES)/driver.def driver
+	@if python3 scripts/check_spares.py --lef-list $(KIT)/lef.list $(SPARES_CASES)/driver.def > $(SPARES_CASES)/driver.log 2>&1; \
+		then cat $(SPARES_CASES)/driver.log; echo "spares_bad: a middle cluster short of a driver passed"; exit 1; fi
+	@grep "check_spares: FAIL" $(SPARES_CASES)/driver.log
 	@echo "spares_bad: failed as it must"
 
 # floorplan rules on the layout

@@ -628,8 +628,10 @@ Spare cells
 
 The layout holds a pool of spare cells, so that a later change of function
 can be made in the metal layers alone. The pool is sized for a class of late
-fixes, up to 32 flops and 200 gates near the changed logic in any one logic
-region, rather than for one known change.
+fixes: a change the size of the knot fallback count as release 1.3.1 built it
+on spares (69 flops, 232 buffers and about 330 gates, most of them in the
+middle of the logic), held by the middle logic region alone with about a
+quarter to spare, each long net driven from its middle.
 
 A cluster stands on each square of a 23 um grid over the core that holds at
 least 700 placed logic cells, at the centre of those cells, so the clusters
@@ -637,37 +639,63 @@ follow the logic regions (centre, south centre, east below the keep-out, the
 west band) and leave the macro columns and channels alone. A lightly filled
 square gets a cluster too while some logic lies more than 25 um from every
 cluster. No cluster stands in the keep-out or within a macro's halo plus
-2.5 um, half a cluster's width.
+2.5 um, half a cluster's width. The 18 clusters nearest the point (177, 81)
+um, the middle of the clusters whose spares release 1.3.1 used up, form the
+middle logic region and take the larger mix; the others take the outer mix.
 
-=====================  ========================  ===========
-kind                   cell                      per cluster
-=====================  ========================  ===========
-scan flop              ``SDFHx1_ASAP7_75t_R``    4
-NAND2, NOR2            ``x1``, LVT               3 each
-AOI22, OAI22           ``x1``, LVT               2 each
-XOR2, XNOR2            ``x1``, LVT               2 each
-AND2, OR2              ``x2``, LVT               2 each
-inverter               ``INVx2``, ``INVx4``      1 each
-buffer                 ``BUFx2``, ``BUFx4``      1 each
-tie                    ``TIELOx1``, ``TIEHIx1``  1 each
-=====================  ========================  ===========
+=====================  ==============================  ======  =====
+kind                   cell                            middle  outer
+=====================  ==============================  ======  =====
+scan flop              ``SDFHx1_ASAP7_75t_R``          6       4
+NAND2, NOR2            ``x2``, LVT                     4 each  3 each
+AOI22, OAI22           ``x1``, LVT (no x2 in the kit)  2 each  2 each
+XOR2, XNOR2            ``x2``, LVT                     2 each  2 each
+AND2, OR2              ``x2``, LVT                     2 each  2 each
+buffer                 ``BUFx4``, LVT                  6       2
+inverter               ``INVx4``, LVT                  6       2
+buffer, x8 class       ``BUFx8``, LVT                  4       2
+tie                    ``TIELOx1``, ``TIEHIx1``        1 each  1 each
+cells                                                  44      30
+=====================  ==============================  ======  =====
 
-A cluster holds 28 cells, 22 of them gates, so that nine clusters, the
-number that a 40 um circle holds on an even 23 um grid, carry the class of
-32 flops and 200 gates. The flops are the design's own scan flop, and the
-gates LVT for speed on the long wires that a spare path has. No spare is
-SLVT, so the pool leaves the 28% SLVT cap alone.
+The mix follows what release 1.3.1 measured. Its change took 69 flops, 232
+buffers (154 of them in the 18 middle clusters, about 8.6 a cluster) and
+about 330 gates, and release 1.3's cluster held one ``BUFx2``, one
+``BUFx4``, one ``INVx2`` and one ``INVx4``, so x1 and x2 gates stood in for
+buffers and drove nets of 123 to 263 um half-perimeter, which left 60 pins
+over the slew limit. By region:
 
-On the layout of run r36 the pool has 64 clusters and 1,792 cells (256
-flops), 1.86% of the 96,499 placed cells, and takes the utilization after
-placement from 63.09% to 63.65%. Every logic cell lies within 24.1 um of a
-cluster. The macros take about half of the core, so a 40 um circle around a
-typical logic cell holds about six clusters, not nine, and the class lies
-within 52 um of the median logic cell and 77 um at the 95th percentile.
+==============  ========  =====  =======  =====  ====  =====
+region          clusters  flops  drivers  gates  ties  cells
+==============  ========  =====  =======  =====  ====  =====
+middle          18        108    288      360    36    792
+outer           46        184    276      828    92    1,380
+pool            64        292    564      1,188  128   2,172
+==============  ========  =====  =======  =====  ====  =====
+
+The middle region alone then holds 108 flops, 288 drivers and 360 gates
+against release 1.3.1's 69, 232 and about 330: 1.57, 1.24 and 1.09 times.
+Every driver is x4 or more, and a quarter of the middle's are of the x8
+class, so that a long net is driven from its middle: an x8 spare reaches
+loads within about 130 um, and a longer net takes a two-level tree. Driven
+from one end, a 260 um net has a wire slew of about 390 ps whatever the
+driver, over the 320 ps limit. The flops are the design's own scan flop and
+the gates and drivers LVT, never SLVT, so the pool leaves the 28% SLVT cap
+alone.
+
+On the layout of run r102 the pool has 64 clusters and 2,172 cells (292
+flops, 564 drivers, 1,188 gates and 128 ties), 2.4% of the 89,903 placed
+logic and spare cells, taps, fill and tie-offs aside. Every logic cell lies
+within 24.2 um of a cluster, and release 1.3's class of 32 flops and 200
+gates now lies within 44.1 um of the median logic cell (52 um in release
+1.3).
 ``scripts/check_spares.py`` checks the pool on the placed and the routed
-DEF: counts by master, cluster and region, the reach, the class radius, no
+DEF: each cluster's cells against its region's mix, the 18 middle clusters
+as the nearest to the region's centre, flops, drivers by drive strength and
+gates by region against the table above, the reach, the class radius, no
 spare in the keep-out or a halo, every unused spare input on its cluster's
-tie net and no unused spare output loaded.
+tie net and no unused spare output loaded. A copy of the routed DEF with
+one x8 buffer taken out of a middle cluster must fail it.
 
 The pool is placed by a flow stage after the first global placement and the
 scan stitch, before legalization, so the detailed placer places the other

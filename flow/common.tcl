@@ -32,20 +32,37 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 # a spare flop put to use joins a leaf of clk with at most this many others
 set eco_leaf_sinks 2
-set spare_mix {
-    flop SDFHx1_ASAP7_75t_R 4
-    nand2 NAND2x1_ASAP7_75t_L 3
-    nor2 NOR2x1_ASAP7_75t_L 3
+# the middle logic region holds the clusters nearest its centre; they take the larger mix, so that the
+# region alone holds a change of some 70 flops, 230 drivers and 330 gates with a quarter to spare
+set spare_middle_centre {177.0 81.0}
+set spare_middle_clusters 18
+set spare_mix_middle {
+    flop SDFHx1_ASAP7_75t_R 6
+    nand2 NAND2x2_ASAP7_75t_L 4
+    nor2 NOR2x2_ASAP7_75t_L 4
     aoi22 AOI22x1_ASAP7_75t_L 2
     oai22 OAI22x1_ASAP7_75t_L 2
-    xor2 XOR2x1_ASAP7_75t_L 2
-    xnor2 XNOR2x1_ASAP7_75t_L 2
-    inv2 INVx2_ASAP7_75t_L 1
-    inv4 INVx4_ASAP7_75t_L 1
-    buf2 BUFx2_ASAP7_75t_L 1
-    buf4 BUFx4_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 2
+    xnor2 XNOR2x2_ASAP7_75t_L 2
     and2 AND2x2_ASAP7_75t_L 2
     or2 OR2x2_ASAP7_75t_L 2
+    buf4 BUFx4_ASAP7_75t_L 6
+    inv4 INVx4_ASAP7_75t_L 6
+    buf8 BUFx8_ASAP7_75t_L 4
+}
+set spare_mix_outer {
+    flop SDFHx1_ASAP7_75t_R 4
+    nand2 NAND2x2_ASAP7_75t_L 3
+    nor2 NOR2x2_ASAP7_75t_L 3
+    aoi22 AOI22x1_ASAP7_75t_L 2
+    oai22 OAI22x1_ASAP7_75t_L 2
+    xor2 XOR2x2_ASAP7_75t_L 2
+    xnor2 XNOR2x2_ASAP7_75t_L 2
+    and2 AND2x2_ASAP7_75t_L 2
+    or2 OR2x2_ASAP7_75t_L 2
+    buf4 BUFx4_ASAP7_75t_L 2
+    inv4 INVx4_ASAP7_75t_L 2
+    buf8 BUFx8_ASAP7_75t_L 2
 }
 
 # rows and routing

@@ -130,6 +130,21 @@ while {1} {
 }
 puts "spares: [llength $sites] clusters from [expr {$columns * $grid_rows}] grid squares"
 
+# the clusters nearest the middle region's centre take the middle mix
+lassign $spare_middle_centre middle_x middle_y
+set ranked {}
+set index 0
+foreach site $sites {
+    lassign $site x y
+    lappend ranked [list $index [expr {hypot($x / double($dbu) - $middle_x, $y / double($dbu) - $middle_y)}]]
+    incr index
+}
+set middle {}
+foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$spare_middle_clusters - 1}]] {
+    lappend middle [lindex $entry 0]
+}
+puts "spares: [llength $middle] clusters in the middle region"
+
 # cells of a cluster
 set tie_low [$db findMaster $spare_tie_low]
 set tie_high [$db findMaster $spare_tie_high]
@@ -142,11 +157,26 @@ foreach site $sites {
     set low [odb::dbNet_create $block ${prefix}_lo]
     set high [odb::dbNet_create $block ${prefix}_hi]
 
+    if {[lsearch -exact $middle $number] >= 0} {
+        set mix [concat [list tielo $spare_tie_low 1 tiehi $spare_tie_high 1] $spare_mix_middle]
+    } else {
+        set mix [concat [list tielo $spare_tie_low 1 tiehi $spare_tie_high 1] $spare_mix_outer]
+    }
+
     # the cells stand in rows around the centre; the detailed placer legalizes them
+    set width 0
+    foreach {kind master_name count} $mix {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spares: no master $master_name"
+        }
+        set width [expr {$width + $count * [$master getWidth]}]
+    }
+    set rows [expr {int(ceil(double($width) / $cluster_width))}]
     set x [expr {$centre_x - $cluster_width / 2}]
-    set y [expr {$centre_y - 2 * $row_height}]
+    set y [expr {$centre_y - ($rows / 2) * $row_height}]
     set placed {}
-    foreach {kind master_name count} [concat [list tielo $spare_tie_low 1 tiehi $spare_tie_high 1] $spare_mix] {
+    foreach {kind master_name count} $mix {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no master $master_name"

@@ -16,6 +16,17 @@ REGIONS = [
 REGION_ORDER = [name for row in REGIONS for name in row]
 BUCKET_UM = 2.0
 LISTED_FAILURES = 20
+# the pool's plan by region, a cluster each: flops, drivers (true buffers and inverters of x4 drive or
+# more), drivers of the x8 class among them, gates and ties
+PLAN = {
+    "middle": {"flops": 6, "drivers": 16, "x8 drivers": 4, "gates": 20, "ties": 2},
+    "outer": {"flops": 4, "drivers": 6, "x8 drivers": 2, "gates": 18, "ties": 2},
+}
+PLAN_MIDDLE_CLUSTERS = 18
+# a legalized cluster centre may stand this far from its site, so the middle clusters are held to be
+# no farther from the region's centre than the nearest outer one and this much
+RANK_SLACK_UM = 3.0
+DRIVER = re.compile(r"^(BUF|INV)x(\d+)")
 
 
 class ParseError(Exception):
@@ -39,20 +50,55 @@ def read_settings(path):
     except ValueError:
         raise ParseError(f"settings {path}: macro_halo {settings['macro_halo']} is not a number")
 
-    match = re.search(r"^set\s+spare_mix\s+\{(.*?)\}", text, re.M | re.S)
+    for region in ("middle", "outer"):
+        match = re.search(r"^set\s+spare_mix_%s\s+\{(.*?)\}" % region, text, re.M | re.S)
+        if match is None:
+            raise ParseError(f"settings {path}: no spare_mix_{region} block")
+        words = match.group(1).split()
+        if not words or len(words) % 3:
+            raise ParseError(f"settings {path}: spare_mix_{region} is not a list of kind, master and count")
+        mix = []
+        for index in range(0, len(words), 3):
+            kind, master, count = words[index:index + 3]
+            if not count.isdigit():
+                raise ParseError(f"settings {path}: spare_mix_{region} count {count} of {kind} is not a number")
+            mix.append((kind, master, int(count)))
+        settings["mix_" + region] = mix
+    middle_kinds = {kind: master for kind, master, count in settings["mix_middle"]}
+    outer_kinds = {kind: master for kind, master, count in settings["mix_outer"]}
+    if middle_kinds != outer_kinds:
+        raise ParseError(f"settings {path}: the middle and outer mixes differ in their kinds or masters")
+    settings["mix"] = settings["mix_middle"]
+    match = re.search(r"^set\s+spare_middle_centre\s+\{\s*(\S+)\s+(\S+)\s*\}\s*$", text, re.M)
     if match is None:
-        raise ParseError(f"settings {path}: no spare_mix block")
-    words = match.group(1).split()
-    if not words or len(words) % 3:
-        raise ParseError(f"settings {path}: spare_mix is not a list of kind, master and count")
-    mix = []
-    for index in range(0, len(words), 3):
-        kind, master, count = words[index:index + 3]
-        if not count.isdigit():
-            raise ParseError(f"settings {path}: spare_mix count {count} of {kind} is not a number")
-        mix.append((kind, master, int(count)))
-    settings["mix"] = mix
+        raise ParseError(f"settings {path}: no spare_middle_centre")
+    match_count = re.search(r"^set\s+spare_middle_clusters\s+(\d+)\s*$", text, re.M)
+    if match_count is None:
+        raise ParseError(f"settings {path}: no spare_middle_clusters")
+    try:
+        settings["middle_centre"] = (float(match.group(1)), float(match.group(2)))
+    except ValueError:
+        raise ParseError(f"settings {path}: spare_middle_centre is not two numbers")
+    settings["middle_clusters"] = int(match_count.group(1))
     return settings
+
+
+def mix_figures(mix):
+    """flops, drivers by drive, and gates of one cluster's mix, with the names of its drivers' drives"""
+    figures = {"flops": 0, "drivers": 0, "x8 drivers": 0, "gates": 0, "ties": 2, "weak drivers": 0}
+    for kind, master, count in mix:
+        driver = DRIVER.match(master)
+        if master.startswith("SDF") or master.startswith("DFF"):
+            figures["flops"] += count
+        elif driver:
+            figures["drivers"] += count
+            if int(driver.group(2)) >= 8:
+                figures["x8 drivers"] += count
+            if int(driver.group(2)) < 4:
+                figures["weak drivers"] += count
+        else:
+            figures["gates"] += count
+    return figures
 
 
 def read_lefs(list_path):
@@ -347,9 +393,23 @@ def main():
     kind_masters = {kind: master for kind, master, count in settings["mix"]}
     kind_masters["tielo"] = settings["spare_tie_low"]
     kind_masters["tiehi"] = settings["spare_tie_high"]
-    kind_counts = {kind: count for kind, master, count in settings["mix"]}
-    kind_counts["tielo"] = 1
-    kind_counts["tiehi"] = 1
+    region_counts = {}
+    for plan_region in ("middle", "outer"):
+        counts = {kind: count for kind, master, count in settings["mix_" + plan_region]}
+        counts["tielo"] = 1
+        counts["tiehi"] = 1
+        region_counts[plan_region] = counts
+
+    # the settings against the plan
+    if settings["middle_clusters"] != PLAN_MIDDLE_CLUSTERS:
+        fail("plan", [f"the settings put {settings['middle_clusters']} clusters in the middle region, the plan {PLAN_MIDDLE_CLUSTERS}"])
+    for plan_region, plan in PLAN.items():
+        figures = mix_figures(settings["mix_" + plan_region])
+        wrong = [f"{figures[key]} {key}, not {value}" for key, value in plan.items() if figures[key] != value]
+        if figures["weak drivers"]:
+            wrong.append(f"{figures['weak drivers']} drivers below x4")
+        if wrong:
+            fail("plan", [f"the {plan_region} mix of the settings has " + ", ".join(wrong)])
 
     members = {}
     spares = {}
@@ -408,10 +468,6 @@ def main():
     for name, (cluster, kind, master) in members.items():
         found.setdefault(cluster, {}).setdefault(kind, 0)
         found[cluster][kind] += 1
-    for cluster, kinds in sorted(found.items()):
-        short = [f"{kinds.get(kind, 0)} {kind}, not {count}" for kind, count in kind_counts.items() if kinds.get(kind, 0) != count]
-        if short:
-            fail("clusters", [f"c{cluster} has " + ", ".join(short)])
     clusters = {}
     for name, (cluster, kind, master) in spares.items():
         clusters.setdefault(cluster, []).append(name)
@@ -419,6 +475,30 @@ def main():
     for cluster, names in clusters.items():
         points = [centre(name) for name in names]
         cluster_centres[cluster] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    # regions: the clusters nearest the middle region's centre are its own
+    middle_x, middle_y = settings["middle_centre"]
+    distance_to_middle = {cluster: math.hypot(x - middle_x, y - middle_y) for cluster, (x, y) in cluster_centres.items()}
+    ranked = sorted(distance_to_middle, key=lambda cluster: (distance_to_middle[cluster], cluster))
+    cluster_region = {cluster: "middle" if rank < settings["middle_clusters"] else "outer" for rank, cluster in enumerate(ranked)}
+    for cluster in found:
+        cluster_region.setdefault(cluster, "outer")
+    # a cluster whose cells match the other region's mix is a fault unless it stands at the boundary,
+    # within the slack that legalization leaves
+    boundary = distance_to_middle[ranked[settings["middle_clusters"] - 1]] if len(ranked) >= settings["middle_clusters"] else math.inf
+    for cluster, kinds in sorted(found.items()):
+        plan_region = cluster_region[cluster]
+        short = [f"{kinds.get(kind, 0)} {kind}, not {count}" for kind, count in region_counts[plan_region].items() if kinds.get(kind, 0) != count]
+        if short and cluster in distance_to_middle and abs(distance_to_middle[cluster] - boundary) <= RANK_SLACK_UM:
+            other = "outer" if plan_region == "middle" else "middle"
+            if all(kinds.get(kind, 0) == count for kind, count in region_counts[other].items()):
+                cluster_region[cluster] = other
+                short = []
+        if short:
+            fail("clusters", [f"c{cluster} ({plan_region} region) has " + ", ".join(short)])
+    in_middle = sorted(cluster for cluster, plan_region in cluster_region.items() if plan_region == "middle")
+    if len(in_middle) != settings["middle_clusters"]:
+        fail("regions", [f"{len(in_middle)} clusters hold the middle mix, not {settings['middle_clusters']}"])
 
     # connections
     def is_output(component, pin):
@@ -576,8 +656,8 @@ def main():
         x, y = cluster_centres[cluster]
         flops = sum(1 for name in names if spares[name][1] not in ("tielo", "tiehi") and is_flop(spares[name][2]))
         gates = sum(1 for name in names if spares[name][1] not in ("tielo", "tiehi") and not is_flop(spares[name][2]))
-        rows.append([f"c{cluster}", len(names), flops, gates, sum(name in used for name in names), f"{x:.2f}", f"{y:.2f}", region(x, y)])
-    print(table(["cluster", "cells", "flops", "gates", "used", "centre x", "centre y", "region"], rows))
+        rows.append([f"c{cluster}", len(names), flops, gates, sum(name in used for name in names), f"{x:.2f}", f"{y:.2f}", region(x, y), cluster_region.get(cluster, "-")])
+    print(table(["cluster", "cells", "flops", "gates and drivers", "used", "centre x", "centre y", "region", "plan region"], rows))
     print()
 
     print("spares by region of the die")
@@ -601,6 +681,39 @@ def main():
             used_rows[(master, cluster)] = used_rows.get((master, cluster), 0) + 1
         print(table(["master", "cluster", "cells"], [[master, f"c{cluster}", count] for (master, cluster), count in sorted(used_rows.items())]))
         print()
+
+    print("spares by region of the plan")
+    plan_rows = []
+    for plan_region in ("middle", "outer"):
+        names = [name for name, (cluster, kind, master) in spares.items() if cluster_region.get(cluster) == plan_region]
+        count = sum(1 for cluster in clusters if cluster_region.get(cluster) == plan_region)
+        flops = sum(1 for name in names if is_flop(spares[name][2]))
+        drive = {}
+        for name in names:
+            driver = DRIVER.match(spares[name][2])
+            if driver:
+                drive[int(driver.group(2))] = drive.get(int(driver.group(2)), 0) + 1
+        drivers = sum(drive.values())
+        ties = sum(1 for name in names if spares[name][1] in ("tielo", "tiehi"))
+        gates = len(names) - flops - drivers - ties
+        plan = PLAN[plan_region]
+        plan_rows.append([plan_region, count, flops, drivers, " ".join(f"x{key}:{value}" for key, value in sorted(drive.items())), gates, ties, len(names),
+                          f"{plan['flops']}/{plan['drivers']}({plan['x8 drivers']} x8)/{plan['gates']}/{plan['ties']}"])
+        wrong = []
+        if flops != plan["flops"] * count:
+            wrong.append(f"{flops} flops, not {plan['flops'] * count}")
+        if drivers != plan["drivers"] * count:
+            wrong.append(f"{drivers} drivers, not {plan['drivers'] * count}")
+        if sum(value for key, value in drive.items() if key >= 8) != plan["x8 drivers"] * count:
+            wrong.append(f"{sum(value for key, value in drive.items() if key >= 8)} x8-class drivers, not {plan['x8 drivers'] * count}")
+        if any(key < 4 for key in drive):
+            wrong.append(f"{sum(value for key, value in drive.items() if key < 4)} drivers below x4")
+        if gates != plan["gates"] * count:
+            wrong.append(f"{gates} gates, not {plan['gates'] * count}")
+        if wrong:
+            fail("regions", [f"the {plan_region} region's {count} clusters hold " + ", ".join(wrong)])
+    print(table(["region", "clusters", "flops", "drivers", "by drive", "gates", "ties", "cells", "plan a cluster"], plan_rows))
+    print()
 
     print(f"pool: {len(spares)} spare cells in {len(clusters)} clusters, {len(used)} used, {len(logic)} logic cells")
     print(f"reach: max {reach_max:.2f} um, 99th percentile {reach_p99:.2f} um, limit {arguments.reach:g} um")

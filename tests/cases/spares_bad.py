@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # usage: tests/cases/spares_bad.py GOOD.def BAD.def FAULT [FAULT ...]
 # faults: halo (a spare 1 um off a macro edge), keepout (a spare in the north-east keep-out),
-# input (a spare input on a logic net), output (a logic input on a still tied spare's output).
+# input (a spare input on a logic net), output (a logic input on a still tied spare's output),
+# driver (a middle cluster short of one x8 driver).
 # scripts/check_spares.py must refuse each of them.
 import re
 import sys
 
-FAULTS = ("halo", "keepout", "input", "output")
+FAULTS = ("halo", "keepout", "input", "output", "driver")
 
 if len(sys.argv) < 4 or any(fault not in FAULTS for fault in sys.argv[3:]):
     sys.exit("usage: spares_bad.py GOOD.def BAD.def " + "|".join(FAULTS) + " ...")
@@ -88,6 +89,21 @@ if "output" in faults:
     text, count = re.subn(r"^NETS (\d+) ;", lambda found: f"NETS {int(found.group(1)) + 1} ;", text, count=1, flags=re.M)
     text = re.sub(r"^END NETS", f"    - eco_net_0 ( {spare} Y ) ( {component} A ) + USE SIGNAL ;\nEND NETS", text, count=1, flags=re.M)
     print(f"spares_bad: {component} A moved from {net} onto {spare} Y")
+
+# a middle cluster is one with a fourth x8 buffer; the last of them leaves the layout with its connections
+if "driver" in faults:
+    middle = re.search(r"^\s*- (spare_c\d+_buf8_3) ", text, re.M)
+    if middle is None:
+        sys.exit("spares_bad: no middle cluster with four x8 buffers in " + source)
+    spare = middle.group(1)
+    text, count = re.subn(r"^\s*- %s \S+ .*?;\n" % re.escape(spare), "", text, count=1, flags=re.M | re.S)
+    if count != 1:
+        sys.exit(f"spares_bad: {spare} could not be removed from {source}")
+    text = re.sub(r" \( %s \S+ \)" % re.escape(spare), "", text)
+    text, count = re.subn(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) - 1} ;", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("spares_bad: no COMPONENTS section in " + source)
+    print(f"spares_bad: {spare} removed")
 
 with open(target, "w") as file:
     file.write(text)
