@@ -255,6 +255,7 @@ include flow/paths.mk
 include flow/handoff.mk
 include flow/abstract.mk
 include flow/eco_spares.mk
+include flow/drive_test.mk
 
 # the hand-off views are held to the routed layout
 handoff: abstract_check sdc_check lef_check

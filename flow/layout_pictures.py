@@ -447,13 +447,16 @@ if picture == "floorplan":
         string = textwrap.fill(group, max(5, int(min(extent.width() / units, 40) / (0.8 * size)))) + "\n%d macros" % len(boxes)
         add_text("labels", string, centre.x, centre.y, size, ground=True)
     spare_clusters = {}
+    middle_clusters = set()
     for name, box in cell_boxes.items():
         match = re.match(r"spare_c(\d+)_", name)
         if match:
             spare_clusters.setdefault(match.group(1), pya.Box())
             spare_clusters[match.group(1)] += box
-    for box in spare_clusters.values():
-        add("spare clusters", box.enlarged(um(0.6), um(0.6)), top)
+    # a middle cluster of the pool holds a fourth x8 buffer
+    middle_clusters = {cluster for cluster in spare_clusters if "spare_c%s_buf8_3" % cluster in cell_boxes}
+    for cluster, box in spare_clusters.items():
+        add("spare clusters, middle" if cluster in middle_clusters else "spare clusters", box.enlarged(um(0.6), um(0.6)), top)
     blocked = "\nno wiring on %s to %s" % (keepout_layers[0], keepout_layers[-1]) if keepout_layers else ""
     add_text("labels", "keep-out\n%.3f by %.3f um\nfrom x %.3f\nand y %.3f\nno cells or rows%s" % (keepout_um.width(), keepout_um.height(), keepout_um.left, keepout_um.bottom, blocked),
              keepout_um.center().x, keepout_um.center().y, text_size * 0.75, ground=True)
@@ -493,7 +496,10 @@ if picture == "floorplan":
     entries = [(None, "%s floorplan" % design), (None, "die %.3f by %.3f um" % (die_width, die_height)), ("core", "core, %.2f um inside the die" % core_margin)]
     entries += [("macro " + group, "%s, %d" % (group, len(boxes))) for group, boxes in group_boxes.items()]
     entries += [("halo", "macro halo, %.1f um" % macro_halo), ("keep-out", "keep-out")]
-    if spare_clusters:
+    if middle_clusters:
+        entries += [("spare clusters, middle", "spare clusters, middle region, %d" % len(middle_clusters)),
+                    ("spare clusters", "spare clusters, outer, %d" % (len(spare_clusters) - len(middle_clusters)))]
+    elif spare_clusters:
         entries += [("spare clusters", "spare clusters, %d" % len(spare_clusters))]
     entries += [("pins " + edge, "%s pins, %d" % (edge, count)) for edge, count in pin_counts.items()]
 elif picture == "routed":
@@ -536,6 +542,7 @@ styles = {
     "rerouted nets": (0x0a6cff, 0x0a6cff, 0, 1),
     "added cells": (0xff1493, 0x80004a, 0, 1),
     "spare clusters": (0xe0218a, 0x70004a, 0, 1),
+    "spare clusters, middle": (0xffb000, 0x805000, 0, 1),
     "core": (0x6a6a6a, 0x6a6a6a, 1, 1),
     "keep-out": (0xd0d0d0, 0x606060, 5, 2),
     "halo": (0x505050, 0x505050, 1, 1),
