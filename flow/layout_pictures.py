@@ -497,7 +497,7 @@ if picture == "floorplan":
     entries += [("macro " + group, "%s, %d" % (group, len(boxes))) for group, boxes in group_boxes.items()]
     entries += [("halo", "macro halo, %.1f um" % macro_halo), ("keep-out", "keep-out")]
     if middle_clusters:
-        entries += [("spare clusters, middle", "spare clusters, middle region, %d" % len(middle_clusters)),
+        entries += [("spare clusters, middle", "spare clusters, middle, %d" % len(middle_clusters)),
                     ("spare clusters", "spare clusters, outer, %d" % (len(spare_clusters) - len(middle_clusters)))]
     elif spare_clusters:
         entries += [("spare clusters", "spare clusters, %d" % len(spare_clusters))]
