@@ -307,3 +307,66 @@ the median logic cell, and release 1.3.1 itself needs two to three times the
 class (run records r40 to r44 and r45 to r80): its 633 spares use up every
 buffer spare near the sequencer, which leaves 60 pins over the slew limit. S5 has no covering run, since 65,535 is out
 of reach of a bench run, and stands in the list of open items.
+
+Release 1.4 plan
+----------------
+
+The plan for release 1.4 (FALLBACK_COUNT in the RTL of a new implementation
+of release 1.3, and a spare pool re-planned from what release 1.3.1
+measured) was read by a reviewer with no part in it, hunting ordinary
+operation, limits and mode changes, and budgets. It found the pool's effect
+on utilization, SLVT share and power small, the x8 buffer's capacitance
+limit (368 fF) far above the planned loads, the folded count's timing easy,
+and the reset and error behaviour carried by the existing core-served read.
+Rows F1 to F5 are its findings.
+
+====  ========  ============================================  ============================================  ================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ================================
+F1    serious   Nine drivers, six flops and release 1.3's 18  Middle clusters of 6 flops, 16 drivers of     the spare check by region on the
+                gates in each of the 18 middle clusters give  x4 or more (four of the x8 class) and 20      placed and routed layout, and its
+                162 drivers and 324 gates against the 230     gates; outer ones of 4 flops, 6 drivers (two  bad input (a middle cluster
+                buffers and some 330 gates of a change the    of the x8 class) and 18 gates; 2,172 cells,   short of an x8 driver); the drive
+                size of release 1.3.1's, and the mix summed   with the arithmetic by region in the          test below
+                to about 1,920 cells, not the 2,400 stated.   specification's spare section.
+F2    serious   The locked bench expected PSLVERR at 0x048,   The RTL, the bench at its new text and the    ``signoff run --only
+                so the RTL folded alone fails the ``apb``     documents land in one commit, before any      lock,design,bench`` on that
+                run, and the new bench without the RTL fails  other change of the release.                  commit (run r100)
+                the count's reset value.
+F3    medium    Driven from one end, a 260 um net has about   The pool's class reaches loads within about   a planted six-load net on a
+                8.4 kOhm and 45 to 52 fF of wire, a far-end   130 um of an x8 spare driving from the net's  scratch copy of the routed
+                slew of about 390 ps whatever the driver;     middle, or takes a two-level tree; judged     database, from a middle
+                and the flow's query read 438 ps where the    with the sign-off's extraction.               cluster's x8 spare and from one
+                sign-off read 623 ps on release 1.3.1's                                                     end, under the sign-off's
+                worst pin.                                                                                  electrical check at SS
+F4    medium    The saturation proof bound ECO-form           The property is written against the folded    the faults check: ``make
+                registers, made the knot-gap check an         fields, the knot spacing is an assumption     saturation`` proves the clean
+                assumption by a tool option and built from    written in the proof, and the target is in    RTL and does not prove it with
+                the ECO's copy, so on the folded RTL it       the mainline Makefile.                        saturation dropped
+                fails without a fault.
+F5    medium    A crossing entry or false path on the         The read answer is a single-cycle 709 ps      the crossings, constrained and
+                count's read path leaves it untimed, since    ``clk`` path with no new crossing or          exceptions checks of the
+                ``hold_q`` is clocked by a gated ``clk``      exception; the ECO's constraints stay out.    sign-off; setup at SS from the
+                leaf; a two-flop synchronizer tears the                                                     count's fields into
+                word, and the ECO's multicycle and                                                          ``u_apb.hold_q``
+                transfer-register bound are wrong for
+                ordinary RTL.
+====  ========  ============================================  ============================================  ================================
+
+F1 to F5 are covered as their rows say. F2: the fold landed in one commit,
+26a2ecf, on which lock, design and bench passed with all twelve bench runs
+(run r100). F1: the spare check passes by region on the placed and routed
+layout of run r102 (18 middle clusters with 108 flops, 288 drivers, 72 of
+them x8, and 360 gates; 46 outer with 184, 276, 92 and 828) and fails the
+copy with one x8 buffer taken out of a middle cluster. F3: the planted
+six-load net of 262 um half-perimeter read 143.9 ps at its worst load
+driven from a middle cluster's BUFx8 and 213.2 ps driven from its west
+end, both under 320 ps, and the sign-off's electrical check passed both
+scratch copies (run r104). F4: ``make saturation`` proves the clean RTL by
+k-induction and leaves the copy with saturation dropped unproved, which
+the faults check counts as caught (runs r101 and r103). F5: the crossings,
+constrained and exceptions checks pass with no new entry, and on the
+sign-off's database at SS the read answer from the count's fields into
+``u_apb.hold_q`` is a single-cycle path with +428.7 ps (running field) and
++467.7 ps (previous field), and the transfer address into it keeps +190.9
+ps of its one-period bound (run r103).

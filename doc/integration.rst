@@ -9,19 +9,23 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.2, commit f576b64, is the block to integrate. It has the
-function of release 1.1 and the die, outline, supplies, pins, pin order,
-macro places and power grid of release 1.0, so an SoC floorplan and grid
-made for release 1.0 take it unchanged, while the netlist, GDS, SPEF,
-timing models and constraints are new. The section Changes from release 1.1
-gives every figure that changed, from the layout of run r33 and its
-sign-off. The sections before it give the figures of release 1.0 (layout of
+Release 1.4 (its commit is named in the README) is the block to integrate. It adds the
+FALLBACK_COUNT register to the function of release 1.3 and a larger spare
+pool, with the die, outline, supplies, pins, pin order, macro places and
+power grid of release 1.0, so an SoC floorplan and grid made for release
+1.0 take it unchanged, while the netlist, GDS, SPEF, timing models and
+constraints are new. The section Changes from release 1.3 gives every
+figure that changed, from the layout of run r102 and its recorded
+sign-off, run r105; the sections after it do the same for releases 1.3 and
+1.2. The sections before them give the figures of release 1.0 (layout of
 run r15 and its sign-off, run r17), where a table names those runs; they
-describe the block's structure, which release 1.2 keeps. Release 1.0 is
-commit 067dfe5 and release 1.1, which changed the peak search by a
-functional ECO on that layout, is commit a64493a. The GDS is written without
-date stamps, so the SHA-256 in the manifest repeats from one build to the
-next.
+describe the block's structure, which every later release keeps. Release
+1.0 is commit 067dfe5, release 1.1, which changed the peak search by a
+functional ECO on that layout, is commit a64493a, release 1.2 commit
+f576b64 and release 1.3 commit 0f64e09. Release 1.3.1, a metal-only change
+that carried the count on the 1.3 spares, was not signed off, and release
+1.4 takes its place. The GDS is written without date stamps, so the
+SHA-256 in the manifest repeats from one build to the next.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 
@@ -463,14 +467,86 @@ Not checked
 Changes from release 1.3
 ------------------------
 
-Release 1.3.1 adds FALLBACK_COUNT, a read-only register at 0x048 that the
-core serves (its function is in the release's patched interface, built
-into ``build/eco/src/doc/interface.rst``), as a metal-only change on the
-spares of the release 1.3 layout. Release 1.3.1 is not signed off: its
-timing is met (sign-off run r80: setup +10.4 ps, hold +8.1 ps), but 60 pins
-break the slew limit at SS and one the capacitance limit, so its views are
-for the SoC's trial integration only. The count changes in the fifth core
-cycle after a tile's knot write (the patched interface says so).
+Release 1.4 is a new implementation of release 1.3 with FALLBACK_COUNT in
+the RTL and a spare pool with drive (Mahaleb-CCD specification, sections
+Fallback count and Spare cells). Ports, latencies, throughput, outline,
+pins, pin order, macro placement and power grid are those of release 1.3.
+The figures come from the layout of run r102 and its recorded sign-off,
+run r105; those of release 1.3 from its run r37.
+
+FALLBACK_COUNT is a read-only register at 0x048 that the core serves:
+bits 15:0 count the knots fallen back in the current swath, held at
+65,535, and bits 31:16 hold the final count of the previous swath. The
+count changes in the second core cycle after a tile's knot write; a read
+in core reset ends with PSLVERR and reads 0 (Mahaleb-CCD interface,
+sections Registers and the table of simultaneous events). Firmware written
+for release 1.3 saw PSLVERR at 0x048; release 1.3.1's firmware sees the
+same function, except that the count now changes three cycles sooner after
+a knot write.
+
+==============================  ===========================================================
+view                            change from release 1.3
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``,       pin order file and every PIN section byte-equal; the LEF's
+``mahaleb_ccd.lef``             size, origin and class the same; obstructions follow the
+                                new routing
+``mahaleb_ccd_func.sdc``,       the same budgets; the ``clk`` reference register nearest the
+``mahaleb_ccd_shift.sdc``       mean clock arrival is ``u_correlator.g_bank[6].word[9]``, the
+                                ``pclk`` one ``u_apb.score_min_q[14]``; no new exception
+``mahaleb_ccd.v``,              new: the count (36 flops and a register clock gate in the
+``mahaleb_ccd.gds``,            sequencer), 64 clusters of spare cells, 2,172 cells named
+``mahaleb_ccd_<corner>.spef``   ``spare_c<cluster>_<kind>_<index>`` (292 of them scan flops,
+                                164 BUFx8), and a new placement, tree and routing
+``mahaleb_ccd_<corner>.lib``    new; within +0.75, +0.61 and +0.46 ps of the flat layout at
+                                SS, TT and FF; the clock insertion is higher, below
+==============================  ===========================================================
+
+The spares must stay in the SoC's netlist as they are, as in release 1.3:
+every spare is ``dont_touch`` in the block's database, and a clean-up that
+removes unloaded cells or a repair that resizes them would leave the next
+metal-only change without its cells. The unused spare flops are outside
+the scan chains. The 18 middle clusters stand around (177, 81) um and hold
+6 flops, 16 drivers (four BUFx8) and 20 gates each; the 46 outer ones 4
+flops, 6 drivers (two BUFx8) and 18 gates.
+
+==================================  ======================  ======================
+figure                              release 1.3             release 1.4
+==================================  ======================  ======================
+setup slack, SS, func               +10.939 ps              +3.096 ps
+hold slack, FF, func                +8.090 ps               +6.224 ps
+setup slack, SS, shift              +6,622 ps               +6,563 ps
+power, workload (estimate)          237.0 mW                236.1 mW
+static drop, worst rail (estimate)  1.28%                   1.17%
+clk latency, skew (sign-off)        236.43, 35.77 ps        250.49, 27.95 ps
+port register skew (sign-off)       20.87 ps                16.71 ps
+clk flops and gates at SS, mean     233.8 ps                247.4 ps
+clk flops and gates at FF, mean     140.7 ps                149.1 ps
+SRAM clock pins from flop mean      17.4 ps SS, 14.8 FF     12.9 ps SS, 9.9 FF
+SRAM clock pin slew                 13.3 to 30.8 ps         13.1 to 30.4 ps
+model against flat, SS, TT, FF      +0.53, +0.55, -0.40 ps  +0.75, +0.61, +0.46 ps
+placed cells (sign-off count)       97,398                  96,303
+spare cells                         1,792                   2,172
+cell area                           14,491.1 um2            14,451.1 um2
+wire length                         660,415 um              662,053 um
+==================================  ======================  ======================
+
+The SoC must balance its clock to the new timing models: the insertion at
+SS rises by about 14 ps, with one gated branch more (the count's gate) and
+a new tree, and the rise was not traced further. The worst setup path runs
+inside the coherence unit (``u_coherence.ref_q_c7[1][1]`` to
+``qq_c8[1][29]``) at SS and the worst hold path inside the resampler at
+FF.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 (commit 83b9ecd) added FALLBACK_COUNT as a metal-only change
+on the spares of the release 1.3 layout; the files named below are those of
+that commit. It is not signed off: its timing is met (sign-off run r80:
+setup +10.4 ps, hold +8.1 ps), but 60 pins break the slew limit at SS and
+one the capacitance limit, so its views were for the SoC's trial
+integration only, and release 1.4 replaces them. Its count changes in the
+fifth core cycle after a tile's knot write.
 
 ==============================  ===========================================================
 view                            change from release 1.3

@@ -808,7 +808,14 @@ APB transfer registers (pclk)      45     0.025          0.01
 APB holding register               32     0.004          0.07
 tile snapshots                     58     0.001          0.13
 core configuration                 26     0.009          0.06
+knot fallback count (release 1.4)  32     0.009          0.07
 =================================  =====  =============  ===========
+
+In release 1.4 the workload run is 10,062 cycles long, since the bench
+holds the count's cases, and the count gives 237.6 mW with the fallback
+count's gate (run r103). The correlator's 25 score-bank gates date from
+release 1.0, so release 1.1's power already holds their saving; the count
+shows their mean enabled share (0.025) and leaves them out of the saving.
 
 The sign-off measured 237.1 mW on the layout of run r33, 115.1 mW below
 release 1.1, of which 113.0 mW in the single-port macros, 2.0 mW in the

@@ -76,6 +76,12 @@ r96    pin query, flop drivers   scratch      -         -         -       -     
 r97    place query, one copy     scratch      -         -         -       -         -      -       -
 r98    ECO, held read window     scratch      -24.9     -86.1     +4.5    -         0      -       -
 r99    ECO, count gathered       scratch      -180.0    -716.6    +5.9    -         0      -       -
+r100   fold: lock, design, bench  26a2ecf      -         -         -       -         -      -       -
+r101   fold: planted faults      26a2ecf      -         -         -       -         -      -       -
+r102   1.4 layout, pool, flow    dd5324b      +3.0      0         +6.7    58        0      95,405  14,412
+r103   whole sign-off of r102    afe724a      +3.1      0         +6.2    58        0      96,303  14,451
+r104   drive test, scratch       8fbd2a8      -         -         -       -         0      -       -
+r105   sign-off, recorded        8fbd2a8      +3.1      0         +6.2    58        0      96,303  14,451
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -180,7 +186,15 @@ the changed nets). Rows r36 to r38 are release 1.3. r36 and r37 are sign-offs of
 figures of a clock-tree trial that was not kept. ``runs/signoff.csv`` holds
 the figures of r37.
 
+Rows r100 to r108 are release 1.4 (run record r100 to r108). r100 and r101
+are sign-off runs with ``--only``; r102 gives the flow's own figures at the
+end of its ECO stage, built at 8 threads, with its global route's overflow
+(58 edges, none short of tracks); r103 and the later rows the sign-off's.
+r104 is two scratch copies of r102's layout, judged by the sign-off's
+electrical check alone. ``runs/signoff.csv`` holds the figures of r105.
+
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
-r36_spares.rst, r40_eco.rst, r45_eco_timing.rst, r87_eco_electrical.rst.
+r36_spares.rst, r40_eco.rst, r45_eco_timing.rst, r87_eco_electrical.rst,
+r100_release_1_4.rst.
