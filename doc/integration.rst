@@ -9,7 +9,7 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.4 (its commit is named in the README) is the block to integrate. It adds the
+Release 1.4, commit 9ceb1e1 (release run r106), is the block to integrate. It adds the
 FALLBACK_COUNT register to the function of release 1.3 and a larger spare
 pool, with the die, outline, supplies, pins, pin order, macro places and
 power grid of release 1.0, so an SoC floorplan and grid made for release

@@ -141,9 +141,19 @@ SRAM clock pin slew                13.3 to 30.8 ps  13.1 to 30.4 ps
 clk latency, skew (sign-off)       236.4, 35.8 ps   250.5, 28.0 ps
 =================================  ===============  ===============
 
-The insertion at SS is 13.6 ps above release 1.3's; the tree has one gated
-branch more (the count's gate) and a new placement, and the rise was not
-traced further.
+The insertion at SS is 13.6 ps above release 1.3's. ``make clock_trace`` on
+the layout of r102:
+
+    clock_trace: clk on eco.odb, 14455 sinks, trunk of 1 levels to 69.6 ps SS
+    clock_trace: ungated registers: 12081 at 247.9 ps SS and 149.4 ps FF through 6.26 levels, 35.8 ps a level at SS after the port; buffers that drive one pin alone add 11.1 ps
+    clock_trace: gated registers: 2320 at -2.4 ps SS and -1.0 ps FF from the ungated registers, 7.01 levels (+0.75)
+    clock_trace: gated macro pins: 36 at +4.4 ps SS and +2.4 ps FF from the ungated registers, 6.25 levels (-0.01)
+
+Against release 1.3 (trunk to 60.6 ps, 6.05 levels, run record r36 to r39)
+the trunk's last buffer arrives 9.0 ps later and the registers sit 0.21
+level deeper, about 7.5 ps at 35.8 ps a level; the gates, the count's
+among them, cost nothing. Why the tree builder chose a slower trunk on this
+placement was not traced further.
 
 Hand-off views against release 1.3: the pin order file and every PIN
 section of the LEF abstract are byte-equal to release 1.3's, and so are
@@ -199,7 +209,36 @@ Its figures equal those of r103.
 Release (r106), clean clone (r107) and CI (r108)
 ------------------------------------------------
 
-The release run (``signoff run signoff/mahaleb_ccd.toml --release``), a
-``make signoff`` in a clean clone and ``make ci`` with an empty HOME are made
-on the release commit, the commit that first records r105, and recorded in
-the commit after it.
+r106, ``signoff run signoff/mahaleb_ccd.toml --release`` on 9ceb1e1, the
+release commit, in the project's build:
+
+    PASS  faults       14 of 14 items passed, 357 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_tile_cycles=1064 bench_window_latency_cycles=21 bench_read_latency_cycles=1 synth_cells=82645 die_area_um2=51058 core_area_um2=50078 cell_area_um2=14451 wire_length_um=6.6205e+05 power_mw=236.09 period_ns=0.709 setup_slack_ns=0.003096 hold_slack_ns=0.006224 timed_endpoints=64776 exceptions=15 excepted_endpoints=1542 max_delays_ns=15.709
+    SIGNOFF PASS mahaleb_ccd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+r107: a fresh clone of 9ceb1e1 outside the project ran ``make final``
+(6.5 minutes; DEF and GDS byte-equal to the project's build at 8 threads)
+and then ``make signoff`` (41.6 minutes, started after r106 had ended, so
+that one whole sign-off ran at a time), exit 0:
+
+    PASS  faults       14 of 14 items passed, 271 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mahaleb_ccd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The record check held every main figure to ``runs/signoff.csv``, so the
+clone's figures are those of r105 and the README. The project's checks
+that ``make signoff`` runs after it passed: floorplan rules, spare check
+with its two bad inputs, clock report (the same figures as above), worst
+paths, scan shift, reset X, random-start checks, equivalence, duty count,
+flow figures, the hand-off views (models within +0.75, +0.61 and +0.46
+ps), the saturation proof and the ECO checks with their bad inputs. The
+lock is not applicable in a clone outside the project.
+
+r108: ``.ci/run`` in a fresh clone of 9ceb1e1 with an empty HOME and a bare
+PATH (``env -i``) ran ``make ci`` and passed 11 steps of 11 in 29.6 minutes:
+the function checks (lock not applicable, since a clone outside the
+project has no lock to compare; design, bench, coverage and mutants pass),
+the duty count, the flow with its hand-off views, the early and layout
+checks, the scan, reset X and random-start tests, the equivalence, the
+saturation proof and the ECO checks with their bad inputs.

@@ -82,6 +82,9 @@ r102   1.4 layout, pool, flow    dd5324b      +3.0      0         +6.7    58    
 r103   whole sign-off of r102    afe724a      +3.1      0         +6.2    58        0      96,303  14,451
 r104   drive test, scratch       8fbd2a8      -         -         -       -         0      -       -
 r105   sign-off, recorded        8fbd2a8      +3.1      0         +6.2    58        0      96,303  14,451
+r106   1.4 release sign-off      9ceb1e1      +3.1      0         +6.2    -         0      96,303  14,451
+r107   clean clone, sign-off     9ceb1e1      +3.1      0         +6.2    -         0      96,303  14,451
+r108   CI, empty HOME            9ceb1e1      -         -         -       -         -      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently

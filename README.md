@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.4 | the commit that first lists this row (named in the next commit) | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, in the RTL, and a spare pool with drive (2,172 cells, x4 and x8 drivers in every cluster), on a new layout with the outline, pins, pin order, macro placement and power grid of 1.3 | recorded sign-off run r105 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (29 passed); the release run r106 follows on this commit |
+| 1.4 | 9ceb1e1 | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, in the RTL, and a spare pool with drive (2,172 cells, x4 and x8 drivers in every cluster), on a new layout with the outline, pins, pin order, macro placement and power grid of 1.3 | release run r106 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r105 |
 | 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT as a metal-only ECO on the spares of the 1.3 layout; its function is carried by release 1.4 | recorded run r80 of that commit's `signoff/mahaleb_ccd_eco.toml`: not signed off. Timing met (setup +10.4 ps, hold +8.1 ps); 60 pins over the slew limit at SS and one over the capacitance limit, on nets that x1 and x2 spares drove across the middle of the logic after the 1.3 pool's buffers there ran out (records r45 to r99). The clean-clone run r86 of f5d43f9 ends SIGNOFF OPEN with electrical the only open check |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
 | 1.2 | f576b64 | a clock gate on every single-port macro and on the lightly loaded register groups, on a new layout with the function of 1.1 and the outline, pins, pin order, macro placement and power grid of 1.0 | release run r35 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed, power goal met) |
@@ -40,7 +40,8 @@ commit 83b9ecd it builds release 1.3 and applies the release 1.3.1 ECO to it
 release 1.2, and at commit a64493a it rebuilds release 1.0 and applies the
 1.1 ECO to it. The release 1.4 figures below come from the recorded
 sign-off run r105 of the layout of run r102 (commit dd5324b, built again
-unchanged at each later commit), which the release run r106 repeats; those
+byte for byte at each later commit), which the release run r106 repeated;
+those
 of release 1.3 from its recorded run r37, and those of release 1.3.1 from
 its run r80.
 
@@ -122,7 +123,9 @@ the same datapaths: setup from `u_coherence.ref_q_c7[1][1]` to
 `u_coherence.qq_c8[1][29]` at SS, hold from `u_resampler.top_c4[1][1][23]`
 to `u_resampler.fraction_y_c3[1][0]` at FF. The count's own paths keep over
 200 ps (run record r100 to r108). The clock insertion at SS is 13.6 ps above
-release 1.3's, with one gated branch more; it was not traced further.
+release 1.3's: the trunk's last buffer arrives 9.0 ps later (69.6 against
+60.6 ps) and the ungated registers sit 6.26 levels down against 6.05; the
+gated branches cost nothing (-2.4 ps against the ungated registers).
 
 ## Exit criteria
 
@@ -184,16 +187,19 @@ CI runs the function checks (lock, design, bench, coverage, mutants), the
 duty count, the flow to the final layout with its hand-off views, the early
 and layout checks of the sign-off, the scan, reset X and random-start tests,
 the equivalence check, the saturation proof and the ECO checks with their
-bad inputs. The release run (r106), a `make signoff` in a clean clone
-(r107) and `make ci` with an empty HOME (r108) are made on the release 1.4
-commit and recorded after it (run record r100 to r108). The last recorded
-ones are those of release 1.3.1's tree: in a clean clone of commit
-f5d43f9, `make signoff` ran 92 minutes (run r86), and `make ci` passed 10
-steps of 10 in 28.1 minutes (run r84).
+bad inputs. On the release commit 9ceb1e1, `make ci` with an empty HOME
+passed 11 steps of 11 in 29.6 minutes (run r108), and in a clean clone
+of it `make final` (6.5 minutes, DEF and GDS byte-equal to the project's
+build) and then `make signoff` (41.6 minutes, started once the release run
+had ended) passed (run r107): SIGNOFF PASS with 29 checks and the record
+among them, so its figures are those of this README, and every project
+check, bad-input case and hand-off check passed. The lock is not
+applicable in a clone outside the project; the release run r106 compared
+it.
 
 ## Closed and open items
 
-Closed in release 1.4 (recorded sign-off run r105, SIGNOFF PASS): FALLBACK_COUNT
+Closed in release 1.4 (commit 9ceb1e1, release run r106, SIGNOFF PASS): FALLBACK_COUNT
 at 0x048 in the RTL, with its fold landed in one commit (26a2ecf) that
 passed the lock, design and bench checks (r100); its read a single-cycle
 `clk` path into the holding register, with no new crossing or exception;
@@ -224,8 +230,10 @@ What remains unchecked, weaker or estimated:
 - Release 1.4 keeps less setup margin than release 1.3 (+3.1 against +10.9
   ps) on paths of the coherence unit and the resampler that the count does
   not touch.
-- The clock insertion at SS rose by 13.6 ps against release 1.3, and the
-  cause was not traced.
+- The clock insertion at SS rose by 13.6 ps against release 1.3: the
+  trace (`make clock_trace`) finds the trunk's last buffer 9.0 ps later
+  and the ungated registers 0.21 level deeper on average; why the tree
+  builder chose so was not traced further.
 - The drive test judged one planted net from the middle region and from
   one end; a change on the spares has not been built on this pool.
 - The saturation of FALLBACK_COUNT is proved by k-induction on the
