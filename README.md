@@ -41,9 +41,8 @@ release 1.2, and at commit a64493a it rebuilds release 1.0 and applies the
 1.1 ECO to it. The release 1.4 figures below come from the recorded
 sign-off run r105 of the layout of run r102 (commit dd5324b, built again
 byte for byte at each later commit), which the release run r106 repeated;
-those
-of release 1.3 from its recorded run r37, and those of release 1.3.1 from
-its run r80.
+those of release 1.3 from its recorded run r37, and those of release 1.3.1
+from its run r80.
 
 ## Targets and results
 
