@@ -61,8 +61,10 @@ id    severity  failing case                                 fix                
 ====  ========  ===========================================  =============================================  ================================
 S1    serious   Identical passes, prior 0, amplitude 50      The peak is chosen by the zero-mean            ``errors``
                 with a bright column 24: raw sums of         normalized score, computed with the window
-                products peak at +1 pixel and write a valid  sums and energies beside the products.
-                knot of about +1.17 pixels.
+                products peak at +1 pixel and write a valid  sums and energies beside the products. A
+                knot of about +1.17 pixels.                  neighbour level with the peak gives that
+                                                             axis no sub-pixel step, so the knot is the
+                                                             valid (0, 0).
 S2    serious   The left-neighbour flag stays set at column  The left flag is clear at column 0 of every    ``swath``
                 0 of a new tile row, so the first tile of    row.
                 each row blends with the previous row's
@@ -167,9 +169,7 @@ its tile, and passes on 1.1; tile 0, the equal-rank case, passes on both, as
 E2 says it must. The reference model's rank function was written by someone
 who had read the RTL change once before the specification, so the two share
 its form; the table of ranks in the specification and the hand-worked ties of
-each tile are the independent check. The bright-column tile of ``errors``
-relied on the old rule (its edge peak fell back to the prior) and now expects
-the 1.1 knot, (0, -128).
+each tile are the independent check.
 
 Files named in this section are those of commit a64493a, where release 1.1
 was built; main carries its rule in the RTL since release 1.2. The release
@@ -270,10 +270,11 @@ Status
 Every bench run named above passes on the RTL (sign-off bench check) and on
 the synthesized and routed netlists from three random starts and from all
 ones (gate-level check, runs r13 and r17). In S1 the
-reference chip has no texture along the pixel axis, so three shifts tie at
-the top score; the first of them lies on the search edge and the knot falls
-back to the prior, (0, 0), where raw sums gave a valid +1.17 pixels. The
-`stalls` runs first missed R1, since their pauses fell before the chip lines
+reference chip has no texture along the pixel axis, so the shifts -2, -1 and
+0 on that axis tie at the top score. The tie rule keeps the centre shift,
+its left neighbour is level with it, so the refinement gives 0 on that axis,
+and the knot is the valid (0, 0), where raw sums gave a valid +1.17 pixels.
+The `stalls` runs first missed R1, since their pauses fell before the chip lines
 were complete; a pause after beat 447 of the new pass on tiles of both
 parities now covers it, with the pass seen to start only after the tile's
 end. R10 holds with the bank pairs one M4 pitch apart (the specification's

@@ -147,16 +147,25 @@ rank  shifts                                                                  ``
 
 Every inner shift (``|u| < 2`` and ``|v| < 2``) therefore ranks ahead of every
 edge shift. Among equal scores at the same rank, the first in shift order
-stays the peak. Where a chip has no texture along one axis, the peak lies on
-that axis's centre (``v* = 0`` or ``u* = 0``), and its three refinement
-scores on that axis are equal, so ``D = 0``, ``delta = 0`` and the knot holds
-the whole-pixel shift of the prior on that axis.
+stays the peak.
 
 Sub-pixel refinement, done separately on each axis with the three scores
 ``zl, z0, zr`` at ``u* - 1, u*, u* + 1`` (respectively ``v*``):
+``delta = 0`` when ``zl = z0`` or ``zr = z0``, since the axis then has no
+single peak and the knot keeps the whole-pixel shift on it. Otherwise
 ``N = zl - zr``, ``D = zl - 2 z0 + zr`` and ``delta = -(128 N) / |D|``, with
-the integer division truncated toward zero, and ``delta = 0`` when ``D = 0``.
-``delta`` lies in -128 to +128 (1/256 pixel).
+the integer division truncated toward zero. ``z0`` is the largest of the 25
+scores, so ``D`` is then negative, ``|N| < |D|`` and ``delta`` lies in -127
+to +127 (1/256 pixel).
+
+Where neither the reference chip nor the new-pass window has texture along
+one axis, the five scores on that axis are equal, the tie rule puts the peak
+on the axis's centre (``u* = 0`` or ``v* = 0``), both neighbours are level
+with it, and ``delta = 0``: the knot holds the whole-pixel shift of the prior
+on that axis. Where the reference chip has none and the new-pass window has
+texture only in its border on one side, as with a bright column just outside
+the reference chip, the shifts away from that side tie with the centre, a
+neighbour is level with the peak, and ``delta = 0`` again.
 
 A knot is valid when the peak is not on the search edge (``|u*| < 2`` and
 ``|v*| < 2``), its score is at least ``SCORE_MIN`` (as signed values), and the

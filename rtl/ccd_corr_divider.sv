@@ -4,6 +4,7 @@ module ccd_corr_divider (
   input  logic               start,
   input  logic signed [17:0] slope,
   input  logic signed [18:0] curvature,
+  input  logic               level,
   output logic               done,
   output logic signed [8:0]  delta
 );
@@ -43,14 +44,16 @@ module ccd_corr_divider (
     end
   end
 
-  // restoring division of 128 |N| by |D|, quotient bit 7 first
+  // restoring division of 128 |N| by |D|, quotient bit 7 first. level (a neighbour's
+  // score equal to the peak's) gives delta 0; it covers D = 0, since the peak is the
+  // largest of the 25 scores, so D = 0 only when both neighbours are level with it
   always_ff @(posedge clk) begin
     if (start) begin
       remainder <= {slope_magnitude[16:0], 7'd0};
       divisor <= {curvature_magnitude[17:0], 7'd0};
       quotient <= '0;
       negate <= !slope[17] && (slope != '0);
-      flat <= (curvature == '0);
+      flat <= level;
     end else if (busy) begin
       if (fits) begin
         remainder <= remainder - divisor[23:0];

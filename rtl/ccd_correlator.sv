@@ -794,6 +794,8 @@ module ccd_correlator
   logic signed [18:0] line_curvature;
   logic signed [17:0] pixel_slope;
   logic signed [18:0] pixel_curvature;
+  logic               line_level;
+  logic               pixel_level;
   logic               best_edge;
   logic               best_pass;
 
@@ -883,12 +885,18 @@ module ccd_correlator
   assign pixel_slope = {neighbour[2][16], neighbour[2]} - {neighbour[3][16], neighbour[3]};
   assign pixel_curvature = {{2{neighbour[2][16]}}, neighbour[2]} + {{2{neighbour[3][16]}}, neighbour[3]} - {refine_score[16], refine_score, 1'b0};
 
+  // a neighbour level with the peak leaves the axis without a single peak, and the knot
+  // keeps the whole-pixel shift on that axis
+  assign line_level = (neighbour[0] == refine_score) || (neighbour[1] == refine_score);
+  assign pixel_level = (neighbour[2] == refine_score) || (neighbour[3] == refine_score);
+
   ccd_corr_divider u_divide_line (
     .clk(clk),
     .rst(rst),
     .start(divide_start),
     .slope(line_slope),
     .curvature(line_curvature),
+    .level(line_level),
     .done(line_done),
     .delta(line_delta)
   );
@@ -899,6 +907,7 @@ module ccd_correlator
     .start(divide_start),
     .slope(pixel_slope),
     .curvature(pixel_curvature),
+    .level(pixel_level),
     .done(pixel_done),
     .delta(pixel_delta)
   );
@@ -906,6 +915,14 @@ module ccd_correlator
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
       assert (line_done == pixel_done);
+    end
+  end
+
+  // the peak is the largest score, so a zero curvature comes only with level neighbours
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && divide_start) begin
+      assert (line_level || line_curvature != '0);
+      assert (pixel_level || pixel_curvature != '0);
     end
   end
 

@@ -96,6 +96,14 @@ fails = "bench"
 patch = "tests/cases/tie_edge_rank_by_sum.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/refine_level_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/refine_pixel_left_unchecked.patch"
+fails = "bench"
+
 [[goal]]
 figure = "power_mw"
 max = 270

@@ -168,6 +168,8 @@ package ccd_ref_model;
   function automatic int refine(int left, int centre, int right);
     longint numerator;
     longint denominator;
+    // a neighbour level with the peak gives the axis no single peak, so it keeps the whole-pixel shift
+    if (left == centre || right == centre) return 0;
     numerator = longint'(left) - longint'(right);
     denominator = longint'(left) - 2 * longint'(centre) + longint'(right);
     if (denominator == 0) return 0;

@@ -1115,9 +1115,9 @@ module mahaleb_ccd_tb;
     plan(entry);
 
     // the upper reference chip stops short of the bright column, so the shifts v = -2 to 0
-    // score equal and the refinement puts the knot half a pixel away from the column
+    // score equal, and the knot of these identical passes stays at the centre shift
     if (entry.tile.peak_u[0] != 0 || entry.tile.peak_v[0] != 0 || knot_line(entry.tile.knot[0]) != 0 ||
-        knot_pixel(entry.tile.knot[0]) != -128)
+        knot_pixel(entry.tile.knot[0]) != 0 || entry.tile.knot[0][KNOT_VALID] !== 1'b1)
       fail($sformatf("bright column knot is (%0d, %0d) with peak (%0d, %0d) valid %b in the model",
                      knot_line(entry.tile.knot[0]), knot_pixel(entry.tile.knot[0]), entry.tile.peak_u[0],
                      entry.tile.peak_v[0], entry.tile.knot[0][KNOT_VALID]));
