@@ -18,9 +18,10 @@ R1    serious   A source pauses after beat 447. The knots    A pass starts only 
                 so the pass reads line 56 from a copy that
                 still holds the previous tile.
 R2    serious   The latency table put tvalid in cycle 22     Pixel alignment in the read cycle, output      ``workload`` (window latency
-                with no reserve, gave the FIFO no cycle and  register as FIFO head with pass-through,       exactly 21, read latency 1);
-                left the normalizer 6 stages for about 7.6   seven normalizer stages with the algorithm     placed timing at SS
-                stages of logic.                             and stage delays in the specification.
+                with no reserve, gave the FIFO no cycle and  register as FIFO head with pass-through,       exactly 21); placed timing at
+                left the normalizer 6 stages for about 7.6   seven normalizer stages with the algorithm     SS. Read latency: structure
+                stages of logic.                             and stage delays in the specification.         and sign-off timing; the bench
+                                                                                                            does not measure it
 R3    serious   The offset varied only with the line, so     Bilinear interpolation between four knots,     ``swath``
                 the misregistration stepped by about 0.35    with the left neighbour's knots for the left
                 pixel at every tile column boundary.         half.

@@ -465,10 +465,21 @@ bound. The read latency, from the edge at which the macro samples the address
 to the edge at which the data register captures the aligned pixels, is one
 cycle.
 
-The latency monitor measures, in each tile, the read of line slot 34, group 1
+The latency monitor takes, in each tile, the read of line slot 34, group 1
 and the window of line slot 34, group 0 (output line 32, pixels 0 and 1),
 whose last read is that same read. The figures are kept in the LATENCY
-register. At the planned rate they are exactly 1 (read) and 21 (window).
+register. At the planned rate they read exactly 1 (read) and 21 (window).
+
+The read figure is not a measurement of the read path, and the bench does
+not measure the read latency. The monitor counts from the group pipeline
+register that holds the tagged read's address to the next register of the
+same pipeline, and both load in every cycle, so the figure is 1 by
+construction: a further register between the macro and the data register
+would leave it at 1. The one-cycle read rests on the RTL structure (the
+address registers drive the macro pins, and the macro's output word passes
+the bank select and pixel alignment into the data register at the next edge)
+and on the sign-off timing of that path as an ordinary single-cycle ``clk``
+path with no exception.
 
 Memories
 --------

@@ -60,7 +60,7 @@ in their commits' READMEs and in `doc/integration.rst`; those of release
 | FALLBACK_COUNT read into the holding register | one `clk` period, no exception | - | +428.7 ps (running field), +467.7 ps (previous field); the count's adder +220.9 ps | met |
 | tile_cycles at two lanes | 1,100 | 1,064 (bench workload) | 1,064 | met |
 | window_latency_cycles | 22 | 21 | 21 | met |
-| read_latency_cycles | 1 | 1 | 1 | met |
+| read_latency_cycles | 1 | 1 | 1 (bench figure; reads 1 by construction, not a measurement of the read path) | met by the RTL structure and the sign-off timing of the single-cycle read path; not measured by the bench |
 | port registers against the mean clock arrival | 30 ps | 20.9 ps (sign-off), 20.3 ps (clock report) | 16.7 ps, 15.5 ps SS and 7.1 ps FF | met |
 | SRAM clock pins against the mean register arrival, SS and FF | 30 ps | 17.4, 14.8 ps (clock report) | 12.9, 9.9 ps | met |
 | slew at the SRAM clock pins | 9 to 227 ps (macro view) | 13.3 to 30.8 ps | 13.1 to 30.4 ps | met |
@@ -131,7 +131,7 @@ gated branches cost nothing (-2.4 ps against the ungated registers).
 | criterion | evidence | run |
 |---|---|---|
 | withdrawn 256x64 shape absent from the netlist, the macro abstracts used and the GDS | the kit set-up check fails the build on any reference to it in the RTL, the synthesized and final netlists, the DEF, the macro list and the GDS (`tests/cases/withdrawn_shape.sh` shows it failing); the sign-off macros check lists only `fakeram7_128x64` and `fakeregfile_128x64` | r19 and r21 builds, r20 |
-| sustained run measures both latencies and the tile rate at two lanes within bounds | bench workload: tile_cycles 1,064 (at most 1,100), window_latency_cycles 21 (at most 22), read_latency_cycles 1 (at most 1), as goals of the sign-off | r20, r33 |
+| sustained run measures both latencies and the tile rate at two lanes within bounds | bench workload: tile_cycles 1,064 (at most 1,100) and window_latency_cycles 21 (at most 22), as goals of the sign-off. Not met for the read latency: the bench's read_latency_cycles reads 1 by construction (the monitor counts between two pipeline registers that load every cycle) and would read 1 with another register between the macro and the data register; the one-cycle read rests on the RTL structure and the sign-off timing of that single-cycle path (specification, Window latency) | r20, r33 |
 | routed database shows the keep-out empty of cells, macros and routing below M5 | floorplan check on the routed DEF (`make check_routed`), and the LEF check, which finds M1 to M4 obstructed over all of it | r15, r19 |
 | IR and power figures that rest on the SRAM abstracts marked as estimates | the targets table above, the specification's power grid section and `doc/integration.rst` | r20 |
 
