@@ -44,10 +44,14 @@ scan_out          out    16     -       scan chain outputs (any value in func mo
 
 The streams follow AXI4-Stream: a beat transfers in a cycle in which tvalid
 and tready are both high. The block raises ``s_*_tready`` without waiting for
-``s_*_tvalid``, may drop it in any cycle, and holds every stream ready low
-while ``rst_n`` is asserted and until the core has left reset.
-``m_coh_tvalid`` never falls before its beat is taken and ``m_coh_tdata`` and
-``m_coh_tlast`` stay stable while it waits.
+``s_*_tvalid`` and may drop it in any cycle. The core reset passes the
+synchronizer and two further flops before it acts, so ``s_*_tready`` and
+``m_coh_tvalid`` fall at the third ``clk`` edge after ``rst_n`` falls, and a
+beat can still transfer at each of the first three edges; stream beats taken
+then are dropped with the tiles in flight. Both stay low until the core has
+left reset. ``m_coh_tvalid`` never falls before its beat is taken, except at
+a core reset, and ``m_coh_tdata`` and ``m_coh_tlast`` stay stable while it
+waits.
 
 The APB slave follows AMBA APB with wait states and error response. Accesses
 to registers of the ``pclk`` domain end in the access phase's first cycle,
@@ -72,8 +76,11 @@ address  name            access  reset    function
 0x010    AMP_SHIFT       RW      6        [3:0] amplitude shift of the chips
 0x014    SCORE_MIN       RW      0x4000   [15:0] least score of a valid knot (unsigned)
 0x018    TILES_PER_ROW   RW      64       [6:0] tiles in a row, 1 to 64; 0 and above 64 mean 64
-0x020    COMMIT          WO      -        [0] commit the three fields above, [1] swath start
-0x024    STATUS          RO      -        [0] core in reset, [1] commit pending
+0x020    COMMIT          WO      -        [0] commit the three fields above, [1] swath start;
+                                          reads 0
+0x024    STATUS          RO      -        [0] core in reset, [1] commit pending: set while
+                                          the core holds a committed set that no tile has
+                                          taken yet; ``rst_n`` clears it, ``presetn`` leaves it
 0x030    EVENTS          RO/W1C  0        event flags, below; writing 1 clears (core)
 0x034    EVENT_ENABLE    RW      0        [4:0] events that raise irq
 0x040    TILE_COUNT      RO      0        tiles whose last beat has left (core)
@@ -90,6 +97,11 @@ is given in the specification. Registers marked core are served by the core:
 the value is captured by the core at the request into a holding register and
 returned with ``pready``.
 
+LATENCY[15:8] holds at 255 and LATENCY[31:16] at 65,535. LATENCY[31:16]
+reads 0 until the second pass after ``rst_n``. Each field loads when its own
+figure is measured, so after a reset [7:0] can read 1 before [15:8] has
+loaded.
+
 Event flags (EVENTS and EVENT_ENABLE):
 
 ===  ==============  ==============================================================
@@ -105,7 +117,8 @@ bit  name            set when
 The flags are kept in the core, sticky, and read through a synchronizer, so
 EVENTS shows a new flag a few ``pclk`` cycles after the event. A write of 1
 to a bit sends a clear to the core; the access ends when the core has cleared
-it. ``irq`` is high while any flag is set whose enable bit is set.
+it, and from then EVENTS reads that flag as 0 and ``irq`` no longer counts it.
+``irq`` is high while any flag is set whose enable bit is set.
 ``rst_n`` clears the flags. ``presetn`` clears EVENT_ENABLE, so ``irq`` falls.
 
 Configuration commit
@@ -114,9 +127,14 @@ Configuration commit
 AMP_SHIFT, SCORE_MIN and TILES_PER_ROW are staged in the APB slave. A write to
 COMMIT with bit 0 set sends all three to the core; the access ends when the
 core has taken them. The core uses the committed values from the first tile
-whose first beat is accepted on either stream after that. TILES_PER_ROW, and
-the restart at row 0, column 0, take effect only when bit 1 (swath start) was
-set in the same write. A write with bit 0 clear does nothing.
+whose first beat it takes from either stream's port register after that.
+That can be a tile whose first two beats the port accepted before the
+commit, while the previous tile's correlation finished (section Where
+requests meet). TILES_PER_ROW, and the restart at row 0, column 0, take
+effect only when bit 1 (swath start) was set in the same write. A pending
+swath start and its TILES_PER_ROW stay until a tile takes them; a later
+commit without bit 1 changes only AMP_SHIFT and SCORE_MIN. A write with bit
+0 clear does nothing.
 
 Where requests meet
 -------------------
@@ -161,10 +179,16 @@ read together                                until the new swath's first tile wr
 FALLBACK_COUNT at 65,535 and a further       the running field stays at 65,535, and a swath's
 fallback                                     first tile still moves it to bits 31:16 and restarts
 commit or event clear while the core is      the access ends with PSLVERR and has no effect
-in reset
+in reset, or until STATUS[0] reads 0
 core status, FALLBACK_COUNT or knot read     the access ends with PSLVERR and reads 0
-while the core is in reset, or when the
-core enters reset before it answers
+while the core is in reset, until STATUS[0]
+reads 0, or when the core enters reset
+before it answers
+core access after the core leaves reset      accesses that need the core end with PSLVERR until
+                                             STATUS[0] reads 0, up to three ``pclk`` cycles after
+                                             the core has left reset
+COMMIT or EVENTS clear access cut by         it takes effect once or not at all
+``presetn``
 APB write and read of one pclk register      APB is one access at a time; a read returns the last
                                              written value
 EVENTS clear and a new event in one cycle    the new event stays set
@@ -177,12 +201,20 @@ Resets at the ports
 =====================================  ===========================================================
 situation                              seen at the ports
 =====================================  ===========================================================
-``rst_n`` low                          ``s_*_tready`` and ``m_coh_tvalid`` low; core APB accesses
-                                       end with PSLVERR; STATUS[0] reads 1
+``rst_n`` low                          ``s_*_tready`` and ``m_coh_tvalid`` fall at the third
+                                       ``clk`` edge after ``rst_n`` falls and stay low; a beat
+                                       can still transfer at each of the first three edges, and
+                                       stream beats taken then are dropped with the tiles in
+                                       flight; core APB accesses end with PSLVERR; STATUS[0]
+                                       reads 1
 first cycle after the core leaves      streams may be ready; the first accepted beat on each
 reset                                  stream is beat 0 of a tile; the first tile is at row 0,
-                                       column 0, with the default configuration
-``presetn`` low                        ``apb_pready`` low, ``irq`` low; stream traffic continues
+                                       column 0, with the default configuration; core APB
+                                       accesses end with PSLVERR until STATUS[0] reads 0, up
+                                       to three ``pclk`` cycles later
+``presetn`` low                        ``apb_pready`` and ``irq`` fall at the third ``pclk``
+                                       edge after ``presetn`` falls and stay low, so an access
+                                       can still end at those edges; stream traffic continues
                                        unchanged
 first access after ``presetn`` ends    registers read their defaults; the core keeps the last
                                        committed configuration

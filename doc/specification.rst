@@ -193,11 +193,12 @@ bits     field         meaning
 Schedule of the correlator: it works through the chip lines as they arrive,
 one window row of 16 products per cycle (16 by 5 by 5 = 400 cycles a chip),
 and finishes both chips of a tile at most 1,000 cycles after the tile's first
-beat at full rate. A tile's first beat is accepted on a stream only after the
-previous tile's correlation has finished, because the chip store holds one
-tile. In steady state the next tile arrives during the pass, after its
-predecessor's knots are written, so this never stalls; the second tile after a
-reset does stall.
+beat at full rate. The core takes a tile's first beat from a stream's port
+register only after the previous tile's correlation has finished, because the
+chip store holds one tile; the port accepts at most the tile's first two
+beats, into its port register and skid buffer, before that. In steady state
+the next tile arrives during the pass, after its predecessor's knots are
+written, so this never stalls; the second tile after a reset does stall.
 
 The knots of a tile are written once both streams have ended the tile, and
 only after the pass of the previous tile has loaded its knots.
@@ -376,10 +377,11 @@ position of the highest set bit plus one (0 for 0). ``>>`` truncates.
    ``h = (F - p) / 2``.
 5. Table interpolation, with ``ap = a16 << p`` (17 bits):
 
-   * ``sa = SA(ap[16:11]) + ((SA(ap[16:11] + 1) - SA(ap[16:11])) ap[10:0]) >> 11``
-     where ``SA(k) = isqrt(k 2^35)``, for ``k`` from 16 to 64.
-   * ``rb = RB(b16[15:10]) - ((RB(b16[15:10]) - RB(b16[15:10] + 1)) b16[9:0]) >> 10``
-     where ``RB(k) = isqrt(floor(2^46 / k))``, for ``k`` from 32 to 64.
+   * ``sa = SA(i) + (((SA(i + 1) - SA(i)) ap[10:0]) >> 11)`` with
+     ``i = ap[16:11]``, where ``SA(k) = isqrt(k 2^35)``, for ``k`` from 16 to 64.
+   * ``rb = RB(j) - (((RB(j) - RB(j + 1)) b16[9:0]) >> 10)`` with
+     ``j = b16[15:10]``, where ``RB(k) = isqrt(floor(2^46 / k))``, for ``k``
+     from 32 to 64.
 
    ``isqrt`` is the integer square root rounded down. ``sa`` approximates
    ``2^12 sqrt(ap)`` and ``rb`` approximates ``2^28 / sqrt(b16)``.
@@ -546,7 +548,8 @@ Reset behaviour:
   clears the event flags and returns the tile position to row 0, column 0 and
   the core configuration to its defaults. The sources must restart both
   streams at a tile start. APB accesses that need the core end with
-  ``PSLVERR`` while the core is in reset.
+  ``PSLVERR`` while the core is in reset and until STATUS[0] reads 0, up to
+  three ``pclk`` cycles after the core has left reset.
 * ``presetn`` alone returns the APB registers to their defaults but commits
   nothing, so the core keeps running with its configuration and traffic is
   not disturbed.
@@ -578,8 +581,10 @@ registers that no reset clears and toggles a request. The core acts on a
 request only when the crossed ``presetn`` state has been inactive in the two
 clk cycles after it sees the toggle, so a ``presetn`` that clears the request
 toggle can never be taken as a commit. The core takes a committed set for
-the first tile whose first beat is accepted on either stream after the core
-has acknowledged the commit, and ``TILES_PER_ROW`` only at a swath start.
+the first tile whose first beat it takes from either stream's port register
+after it has acknowledged the commit, and ``TILES_PER_ROW`` only at a swath
+start. The port may have accepted that tile's first two beats before the
+commit, while the previous tile's correlation finished.
 
 The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
 (``scan_en = 1``, ``test_mode = 1``). Scan is full, with 16 chains: chains 0
