@@ -217,7 +217,7 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv saturation eco_cases
+CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv saturation
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -247,14 +247,13 @@ signoff: final
 	$(MAKE) --no-print-directory check_floorplan check_routed check_spares clock_report path_report scan_test xprop_test assert_test equiv duty_count
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory saturation eco_cases
+	$(MAKE) --no-print-directory saturation
 
 include tools/equiv.mk
 include flow/clocks.mk
 include flow/paths.mk
 include flow/handoff.mk
 include flow/abstract.mk
-include flow/eco_spares.mk
 include flow/drive_test.mk
 
 # the hand-off views are held to the routed layout

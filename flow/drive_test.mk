@@ -3,6 +3,7 @@
 # other net held, and judged by the sign-off's own extraction and electrical check at SS; then the same net
 # driven from its west end. The scratch copies are removed afterwards; nothing of them ships.
 # make drive_test DRIVE_CASE=middle|end
+TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 DRIVE_DIR = $(BUILD)/drive_test
 DRIVE_CASE ?= middle
 DRIVE_LOADS = spare_c02_nand2_0:A,spare_c02_nand2_1:A,spare_c01_nand2_0:A,spare_c55_nand2_0:A,spare_c55_nand2_1:A,spare_c54_nand2_0:A

@@ -1,3 +1,6 @@
+# not included by the Makefile: the layout of main has no metal-only change. Up to commit 9ceb1e1 this
+# file ran the two checks below in CI (make eco_cases); release 1.3.1's flow at commit 83b9ecd runs them
+# with the rest of its metal-only ECO (make eco_spares).
 # metal-only ECO tools: the cone finder and spare placer (flow/eco_cone.py), the rewiring on spares
 # (flow/eco_spares.tcl), held-net routing and the wiring splice (flow/eco_def.py, flow/eco_route.tcl), and the
 # two checks of a metal-only change: only the listed nets rerouted (scripts/check_rerouted.py), and only

@@ -144,7 +144,7 @@ gated branches cost nothing (-2.4 ps against the ungated registers).
 | `tb/` | reference model and self-checking testbench; scan, reset X and random-start test benches |
 | `proofs/` | the saturation proof of FALLBACK_COUNT's running field (`make saturation`) |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | kit set-up, floorplan, power grid, placement, spare pool, scan stitching, clock tree, routing, ECO, drive test and GDS scripts; the metal-only ECO tools of release 1.3.1 |
+| `flow/` | kit set-up, floorplan, power grid, placement, spare pool, scan stitching, clock tree, routing, ECO on the routed layout, drive test and GDS scripts; the metal-only ECO tools of release 1.3.1, outside the build and CI (below) |
 | `scripts/` | the project's own checks (floorplan rules, spare pool, flow and clock figures, scan shift, reset X, RTL checks from a random start, pin order, hand-off views, rerouted nets and GDS layers of a metal-only change) |
 | `tools/` | the make include and synthesis script of the installed tools, with their versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | the sign-off configuration (`mahaleb_ccd.toml`), the locked limits and the list of open items (`signoff/pending`, empty) |
@@ -173,10 +173,22 @@ built; a layout repeats exactly only at the same count.
 | `make pictures`, `make layout_picture` | `doc/floorplan.png` (spare clusters by region) and `doc/routed.png`; `doc/layout.png` |
 | `make check_spares`, `make clock_trace` | the spare pool check with its bad inputs, the clock insertion by sink group and level |
 | `make saturation` | the proof that FALLBACK_COUNT's running field holds at 65,535 |
-| `make eco_cases` | the rerouted-net and GDS layer checks of a metal-only change, on the block's own layout, with their bad inputs |
 | `make drive_test DRIVE_CASE=middle` or `end` | the drive test of the spare pool on a scratch copy of the routed layout (logs in `build/drive_test/`) |
 | `make signoff` | the whole sign-off, the project's checks and the hand-off views |
 | `make ci` | the checks of every landing |
+
+The metal-only ECO tools of release 1.3.1 stay in the tree, unchanged
+since commit 83b9ecd, where `make eco_spares` runs them on the release 1.3
+layout: the cone finder and spare placer (`flow/eco_cone.py`,
+`flow/spare_stand_ins.tsv`), the rewiring and its timing and final stages
+(`flow/eco_spares.tcl`, `flow/eco_arrivals.tcl`, `flow/eco_final.tcl`) and
+the two checks of a metal-only change (`scripts/check_rerouted.py`,
+`scripts/compare_gds_layers.py`, with `tests/cases/reroute_extra_net.py`
+and `tests/cases/gds_base_layer_changed.py` as their bad inputs). No target
+of main's Makefile and no CI step calls them; `flow/eco_spares.mk`, which
+ran the two checks on bad inputs up to commit 9ceb1e1 (`make eco_cases`),
+is no longer included. The held-net routing and wiring splice
+(`flow/eco_def.py`, `flow/eco_route.tcl`) serve the drive test.
 
 The test command, as `.ci/run` calls it:
 
