@@ -23,10 +23,13 @@ set reset_synchronizers {u_rst_core u_rst_apb}
 
 # spare cells
 # a cluster on each 23 um grid square that is mostly logic, about 60 over the standard-cell area, and on
-# any other square that logic more than 25 um from every cluster needs
+# any other square that logic more than 25 um from every cluster needs. Cells move after the pool is
+# placed (legalization, clock tree, repair), so squares are added while logic lies farther than the reach
+# less a margin, and the reach holds on the routed layout
 set spare_grid_pitch 23.0
 set spare_min_square_cells 700
 set spare_reach 25.0
+set spare_reach_margin 1.0
 set spare_cluster_radius 2.5
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L

@@ -97,9 +97,9 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # reach
-# a lightly filled square gets a cluster too while some of the logic lies farther than the reach from
-# every cluster, the square with the most such cells first
-set reach [expr {$spare_reach * $dbu}]
+# a lightly filled square gets a cluster too while some of the logic lies farther than the reach less its
+# margin from every cluster, the square with the most such cells first
+set reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
 while {1} {
     set uncovered [dict create]
     foreach key $skipped {
