@@ -94,8 +94,11 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_SL
 # half as many of them as of buffers
 set hold_margin 5
 set slew_margin 10
-# sign-off read the worst setup slack 1.6 ps below the flow's on the layout of run r13
-set eco_setup_margin 3.0
+# sign-off read the worst setup slack 1.6 ps below the flow's on the layout of run r13, and 4.9 ps below
+# on that of run r114 (+1.2 against +6.1 ps, m_coh_tready into the output register): the port budgets
+# count from the register nearest the mean clock arrival, and sign-off's own session takes another one,
+# 6.1 ps later, than the flow's
+set eco_setup_margin 8.0
 # on the release 1.2 layout sign-off read the worst hold slack 1.3 ps below the flow's (+2.1 against
 # +3.4 ps at FF, a tile buffer's data input behind its macro clock gate)
 set eco_hold_margin 6.0
