@@ -9,23 +9,24 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.4, commit 9ceb1e1 (release run r106), is the block to integrate. It adds the
-FALLBACK_COUNT register to the function of release 1.3 and a larger spare
-pool, with the die, outline, supplies, pins, pin order, macro places and
-power grid of release 1.0, so an SoC floorplan and grid made for release
-1.0 take it unchanged, while the netlist, GDS, SPEF, timing models and
-constraints are new. The section Changes from release 1.3 gives every
-figure that changed, from the layout of run r102 and its recorded
-sign-off, run r105; the sections after it do the same for releases 1.3 and
-1.2. The sections before them give the figures of release 1.0 (layout of
-run r15 and its sign-off, run r17), where a table names those runs; they
-describe the block's structure, which every later release keeps. Release
-1.0 is commit 067dfe5, release 1.1, which changed the peak search by a
-functional ECO on that layout, is commit a64493a, release 1.2 commit
-f576b64 and release 1.3 commit 0f64e09. Release 1.3.1, a metal-only change
+Release 1.5 (its commit is named in the README) is the block to integrate.
+It corrects the correlator's sub-pixel refinement of release 1.4, with the
+die, outline, supplies, pins, pin order, macro places and power grid of
+release 1.0, so an SoC floorplan and grid made for release 1.0 take it
+unchanged, while the netlist, GDS, SPEF, timing models and constraints are
+new. The section Changes from release 1.4 gives every figure that changed,
+from the layout of run r116 and its recorded sign-off, run r117; the
+sections after it do the same for releases 1.4, 1.3 and 1.2. The sections
+before them give the figures of release 1.0 (layout of run r15 and its
+sign-off, run r17), where a table names those runs, except the section
+Modes and scan, which gives release 1.5's; they describe the block's
+structure, which every later release keeps. Release 1.0 is commit 067dfe5,
+release 1.1, which changed the peak search by a functional ECO on that
+layout, is commit a64493a, release 1.2 commit f576b64, release 1.3 commit
+0f64e09 and release 1.4 commit 9ceb1e1. Release 1.3.1, a metal-only change
 that carried the count on the 1.3 spares, was not signed off, and release
-1.4 takes its place. The GDS is written without date stamps, so the
-SHA-256 in the manifest repeats from one build to the next.
+1.4 took its place. The GDS is written without date stamps, so the SHA-256
+in the manifest repeats from one build to the next.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 
@@ -271,37 +272,41 @@ enable of every SRAM macro is held low and the clock gates are open. The
 modes are defined in the Mahaleb-CCD specification, section Clocks, resets
 and modes.
 
-Scan is full except for the eight flops of the two reset synchronizers, with
-14,492 scan flops in 16 chains. No chain crosses clocks, and chain ``n`` runs
-from ``scan_in[n]`` to ``scan_out[n]``.
+Scan is full except for the eight flops of the two reset synchronizers and
+the 316 unused spare flops, with 14,528 scan flops in 16 chains. No chain
+crosses clocks, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 9, 12, 14 and 15 invert from ``scan_in`` to ``scan_out``: the kit's
+scan flop has only QN, so each flop inverts, and these chains hold an odd
+number of flops.
 
 =====  ========  =====  ===============  ================
 chain  clock     flops  ``scan_in``, x   ``scan_out``, x
 =====  ========  =====  ===============  ================
-0      ``clk``   957    6.108            152.268
-1      ``clk``   957    7.788            150.588
-2      ``clk``   957    8.028            150.348
-3      ``clk``   958    8.268            150.108
-4      ``clk``   957    8.508            149.868
-5      ``clk``   958    8.748            149.628
-6      ``clk``   957    8.988            149.388
-7      ``clk``   958    9.228            149.148
-8      ``clk``   958    255.228          148.908
-9      ``clk``   957    255.468          148.668
-10     ``clk``   957    6.348            152.028
-11     ``clk``   958    6.588            151.788
-12     ``clk``   957    6.828            151.548
-13     ``clk``   958    7.068            151.308
-14     ``clk``   957    7.308            151.068
+0      ``clk``   960    6.108            152.268
+1      ``clk``   960    7.788            150.588
+2      ``clk``   960    8.028            150.348
+3      ``clk``   960    8.268            150.108
+4      ``clk``   960    8.508            149.868
+5      ``clk``   960    8.748            149.628
+6      ``clk``   960    8.988            149.388
+7      ``clk``   960    9.228            149.148
+8      ``clk``   960    255.228          148.908
+9      ``clk``   959    255.468          148.668
+10     ``clk``   960    6.348            152.028
+11     ``clk``   960    6.588            151.788
+12     ``clk``   959    6.828            151.548
+13     ``clk``   960    7.068            151.308
+14     ``clk``   959    7.308            151.068
 15     ``pclk``  131    7.548            150.828
 =====  ========  =====  ===============  ================
 
-Scan chains of the routed layout and pin order file, run r15.
+Scan chains of the routed layout of run r116 (scan stitch and scan shift
+test) and the pin order file.
 
-``scan_en`` drives the scan enable of 14,492 flops and 25 clock gates. At SS
-in the shift mode the last of them, ``u_resampler.new_rd_addr[23]``, sees it
-2,363 ps after the port, with 5,024 ps of slack against the 10 ns period
-(clock report, run r15). The tester must change ``scan_en`` at least that
+``scan_en`` drives the scan enable of 14,528 flops and 71 clock gates. At SS
+in the shift mode the last of them, ``u_warp.base_line_q[26]``, sees it
+1,848 ps after the port, with 5,515 ps of slack against the 10 ns period
+(clock report, run r116). The tester must change ``scan_en`` at least that
 long before the next active clock edge.
 
 Power and IR drop
@@ -463,6 +468,72 @@ Not checked
   comparison 2,044 of 47,593 compare points rest on random cycles.
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 is a new implementation of release 1.4 with one change of
+function: on each axis the correlator's sub-pixel refinement gives 0 where
+a neighbour's score equals the peak's, so that an axis without a single
+peak keeps the whole-pixel shift (Mahaleb-CCD specification, section
+Correlator). Two identical passes with a prior of 0 and a reference chip
+without texture along one axis now write the valid knot (0, 0), where
+release 1.4 wrote a valid knot half a pixel off and the tile read as
+changed. Ports, registers, latencies, throughput, outline, pins, pin order,
+macro placement, power grid and constraints are those of release 1.4. The
+figures come from the layout of run r116 and its recorded sign-off, run
+r117; those of release 1.4 from its runs r102 and r105.
+
+==============================  ===========================================================
+view                            change from release 1.4
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``,       the pin order file unchanged; the signal pins of the
+``mahaleb_ccd.lef``             floorplan equal release 1.4's (PINS section of the
+                                floorplan DEF, rebuilt at 9ceb1e1); the LEF's size, origin
+                                and class the same; obstructions follow the new routing
+``mahaleb_ccd_func.sdc``,       the same budgets; the ``clk`` reference register nearest the
+``mahaleb_ccd_shift.sdc``       mean clock arrival is ``u_stream_ref.wr_data[26]``, the
+                                ``pclk`` one ``u_apb.apb_prdata[30]``; no new exception
+``mahaleb_ccd.v``,              new: the refinement's level test (comparators and two
+``mahaleb_ccd.gds``,            inputs of the dividers, no flop added), 70 clusters of spare
+``mahaleb_ccd_<corner>.spef``   cells (2,352 cells, 316 of them scan flops, 176 BUFx8),
+                                and a new placement, tree and routing
+``mahaleb_ccd_<corner>.lib``    new; within +0.46, +0.54 and +0.43 ps of the flat layout at
+                                SS, TT and FF
+==============================  ===========================================================
+
+The pool keeps release 1.4's mix a cluster, and its 18 middle clusters;
+the number of outer clusters follows the placement, now 52 against 46, and
+every logic cell lies within 24.34 um of a cluster. The spares must stay in
+the SoC's netlist as they are: every spare is ``dont_touch`` in the block's
+database, and the unused spare flops are outside the scan chains.
+
+==================================  ======================  ======================
+figure                              release 1.4             release 1.5
+==================================  ======================  ======================
+setup slack, SS, func               +3.096 ps               +3.434 ps
+hold slack, FF, func                +6.224 ps               +8.055 ps
+setup slack, SS, shift              +6,563 ps               +6,639 ps
+power, workload (estimate)          236.1 mW                236.8 mW
+static drop, worst rail (estimate)  1.17%                   1.13%
+clk latency, skew (sign-off)        250.49, 27.95 ps        240.98, 30.57 ps
+port register skew (sign-off)       16.71 ps                17.38 ps
+clk flops and gates at SS, mean     247.4 ps                240.1 ps
+clk flops and gates at FF, mean     149.1 ps                141.9 ps
+SRAM clock pins from flop mean      12.9 ps SS, 9.9 FF      22.0 ps SS, 11.6 FF
+SRAM clock pin slew                 13.1 to 30.4 ps         13.1 to 30.4 ps
+model against flat, SS, TT, FF      +0.75, +0.61, +0.46 ps  +0.46, +0.54, +0.43 ps
+placed cells (sign-off count)       96,303                  95,627
+spare cells                         2,172                   2,352
+cell area                           14,451.1 um2            14,450.1 um2
+wire length                         662,053 um              662,230 um
+==================================  ======================  ======================
+
+The SoC must balance its clock to the new timing models: the insertion at
+SS falls by about 7 ps. The worst setup paths run from ``m_coh_tready``
+into the output register at SS, and the worst hold path inside the
+correlator's chip store at FF. The 14,528 scan flops are those of release
+1.4, stitched anew on the new placement (section Modes and scan).
 
 Changes from release 1.3
 ------------------------

@@ -662,8 +662,10 @@ A cluster stands on each square of a 23 um grid over the core that holds at
 least 700 placed logic cells, at the centre of those cells, so the clusters
 follow the logic regions (centre, south centre, east below the keep-out, the
 west band) and leave the macro columns and channels alone. A lightly filled
-square gets a cluster too while some logic lies more than 25 um from every
-cluster. No cluster stands in the keep-out or within a macro's halo plus
+square gets a cluster too while some logic lies more than 24 um from every
+cluster: the 25 um reach less 1 um for the moves of legalization, the clock
+tree and repair after the pool is placed. The number of clusters therefore
+follows the placement. No cluster stands in the keep-out or within a macro's halo plus
 2.5 um, half a cluster's width. The 18 clusters nearest the point (177, 81)
 um, the middle of the clusters whose spares release 1.3.1 used up, form the
 middle logic region and take the larger mix; the others take the outer mix.
@@ -688,14 +690,14 @@ buffers (154 of them in the 18 middle clusters, about 8.6 a cluster) and
 about 330 gates, and release 1.3's cluster held one ``BUFx2``, one
 ``BUFx4``, one ``INVx2`` and one ``INVx4``, so x1 and x2 gates stood in for
 buffers and drove nets of 123 to 263 um half-perimeter, which left 60 pins
-over the slew limit. By region:
+over the slew limit. By region, on the layout of run r114:
 
 ==============  ========  =====  =======  =====  ====  =====
 region          clusters  flops  drivers  gates  ties  cells
 ==============  ========  =====  =======  =====  ====  =====
 middle          18        108    288      360    36    792
-outer           46        184    276      828    92    1,380
-pool            64        292    564      1,188  128   2,172
+outer           52        208    312      936    104   1,560
+pool            70        316    600      1,296  140   2,352
 ==============  ========  =====  =======  =====  ====  =====
 
 The middle region alone then holds 108 flops, 288 drivers and 360 gates
@@ -708,12 +710,12 @@ driver, over the 320 ps limit. The flops are the design's own scan flop and
 the gates and drivers LVT, never SLVT, so the pool leaves the 28% SLVT cap
 alone.
 
-On the layout of run r102 the pool has 64 clusters and 2,172 cells (292
-flops, 564 drivers, 1,188 gates and 128 ties), 2.4% of the 89,903 placed
-logic and spare cells, taps, fill and tie-offs aside. Every logic cell lies
-within 24.2 um of a cluster, and release 1.3's class of 32 flops and 200
-gates now lies within 44.1 um of the median logic cell (52 um in release
-1.3).
+The middle region is the same on every layout; the number of outer
+clusters follows the placement. On the layout of run r114 the pool has 70
+clusters and 2,352 cells, 2.6% of the 89,778 placed logic and spare cells,
+taps, fill and tie-offs aside. Every logic cell lies within 24.34 um of a
+cluster on the routed layout, and release 1.3's class of 32 flops and 200
+gates lies within 42.4 um of the median logic cell (52 um in release 1.3).
 ``scripts/check_spares.py`` checks the pool on the placed and the routed
 DEF: each cluster's cells against its region's mix, the 18 middle clusters
 as the nearest to the region's centre, flops, drivers by drive strength and

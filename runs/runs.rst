@@ -76,7 +76,7 @@ r96    pin query, flop drivers   scratch      -         -         -       -     
 r97    place query, one copy     scratch      -         -         -       -         -      -       -
 r98    ECO, held read window     scratch      -24.9     -86.1     +4.5    -         0      -       -
 r99    ECO, count gathered       scratch      -180.0    -716.6    +5.9    -         0      -       -
-r100   fold: lock, design, bench  26a2ecf      -         -         -       -         -      -       -
+r100   fold: lock to bench       26a2ecf      -         -         -       -         -      -       -
 r101   fold: planted faults      26a2ecf      -         -         -       -         -      -       -
 r102   1.4 layout, pool, flow    dd5324b      +3.0      0         +6.7    58        0      95,405  14,412
 r103   whole sign-off of r102    afe724a      +3.1      0         +6.2    58        0      96,303  14,451
@@ -85,6 +85,16 @@ r105   sign-off, recorded        8fbd2a8      +3.1      0         +6.2    58    
 r106   1.4 release sign-off      9ceb1e1      +3.1      0         +6.2    -         0      96,303  14,451
 r107   clean clone, sign-off     9ceb1e1      +3.1      0         +6.2    -         0      96,303  14,451
 r108   CI, empty HOME            9ceb1e1      -         -         -       -         -      -       -
+r109   bench before the change   scratch      -         -         -       -         -      -       -
+r110   fold: lock to bench       b985749      -         -         -       -         -      -       -
+r111   refinement faults         b985749      -         -         -       -         -      -       -
+r112   1.5 first layout, flow    b985749      +3.0      0         +8.0    40        0      94,670  14,370
+r113   sign-off r112, stopped    b985749      -         -         -       -         -      -       -
+r114   layout, reach margin      ed2e2c1      +6.1      0         +8.1    56        0      94,718  14,410
+r115   sign-off r114, stopped    ed2e2c1      +1.2      0         -       56        0      -       -
+r116   layout, ECO margin 8 ps   ff3feb1      +8.0      0         +8.1    56        0      94,718  14,410
+r117   sign-off, recorded        2836f36      +3.4      0         +8.1    56        0      95,627  14,450
+r118   drive test, scratch       d20ef65      -         -         -       -         0      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -194,10 +204,23 @@ are sign-off runs with ``--only``; r102 gives the flow's own figures at the
 end of its ECO stage, built at 8 threads, with its global route's overflow
 (58 edges, none short of tracks); r103 and the later rows the sign-off's.
 r104 is two scratch copies of r102's layout, judged by the sign-off's
-electrical check alone. ``runs/signoff.csv`` holds the figures of r105.
+electrical check alone.
+
+Rows r109 to r121 are release 1.5 (run record r109 to r121). r109 ran the
+locked bench on the RTL before the refinement change in a scratch copy;
+r110 and r111 are sign-off runs with ``--only``. r112, r114 and r116 give
+the flow's own figures at the end of its ECO stage, built at 8 threads,
+with their global route's overflow (none short of tracks); r114 and r116
+ran in a separate build folder while a sign-off read the project's, and
+were copied into it. r113 and r115 were whole sign-offs stopped once their
+layout was to be replaced (r112's reach miss, r114's port-path margin) and
+are not counted; r115's row gives the setup slack its slack check had
+reported. r117 and the later rows give the sign-off's figures. r118 is two
+scratch copies of r116's layout, judged by the sign-off's electrical check
+alone. ``runs/signoff.csv`` holds the figures of r117.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
 r36_spares.rst, r40_eco.rst, r45_eco_timing.rst, r87_eco_electrical.rst,
-r100_release_1_4.rst.
+r100_release_1_4.rst, r109_release_1_5.rst.
