@@ -9,7 +9,7 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.5 (its commit is named in the README) is the block to integrate.
+Release 1.5, commit 729c89a (release run r119), is the block to integrate.
 It corrects the correlator's sub-pixel refinement of release 1.4, with the
 die, outline, supplies, pins, pin order, macro places and power grid of
 release 1.0, so an SoC floorplan and grid made for release 1.0 take it

@@ -212,5 +212,32 @@ Both lie under the 320 ps limit. The scratch copies were removed.
 Release run, clean clone and CI (r119 to r121)
 ----------------------------------------------
 
-The release run (r119), a sign-off in a clean clone (r120) and CI with an
-empty HOME (r121) follow on the release commit.
+r119, ``signoff run signoff/mahaleb_ccd.toml --release -j 8`` on the
+release commit 729c89a, 54 minutes::
+
+    PASS  faults       16 of 16 items passed, 670 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=0.003434 hold_slack_ns=0.008055 ...
+    SIGNOFF PASS mahaleb_ccd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+r120, a clean clone of 729c89a with an empty HOME: ``make final`` at 8
+threads rebuilt the layout in 9.5 minutes, its DEF and GDS byte-equal to the
+project's build (SHA-256 5b00d50d... and 57461920...), while r119 ran; then
+``make signoff``, started once r119 had ended, exit 0 in 66.6 minutes::
+
+    PASS  faults       16 of 16 items passed, 488 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mahaleb_ccd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    make signoff rc=0 in 3998 s
+
+with every project check after it passed: floorplan rules on the three
+DEFs, the spare check and its bad inputs, the clock report, scan shift,
+reset X on RTL and netlist, the RTL checks from a random start,
+equivalence, the flow figures, the hand-off views and their checks
+(models within +0.46, +0.54 and +0.43 ps) and the saturation proof. The
+lock is not applicable outside the project; r119 compared it.
+
+r121, ``.ci/run`` in another clean clone of 729c89a with an empty HOME
+(``env -i``), beside r119: ``make ci`` passed 10 steps of 10 in 39.0
+minutes (the ECO checks of a metal-only change are no longer a step).
+The clones were removed afterwards.

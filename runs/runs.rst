@@ -95,6 +95,9 @@ r115   sign-off r114, stopped    ed2e2c1      +1.2      0         -       56    
 r116   layout, ECO margin 8 ps   ff3feb1      +8.0      0         +8.1    56        0      94,718  14,410
 r117   sign-off, recorded        2836f36      +3.4      0         +8.1    56        0      95,627  14,450
 r118   drive test, scratch       d20ef65      -         -         -       -         0      -       -
+r119   1.5 release sign-off      729c89a      +3.4      0         +8.1    -         0      95,627  14,450
+r120   clean clone, sign-off     729c89a      +3.4      0         +8.1    -         0      95,627  14,450
+r121   CI, empty HOME            729c89a      -         -         -       -         -      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.5 | the commit that first lists this row (named in the next commit) | the correlator's sub-pixel refinement gives 0 on an axis where a neighbour's score equals the peak's, so identical passes register at offset 0; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.4 | recorded sign-off run r117 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (29 passed); the release run r119 follows on this commit |
+| 1.5 | 729c89a | the correlator's sub-pixel refinement gives 0 on an axis where a neighbour's score equals the peak's, so identical passes register at offset 0; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.4 | release run r119 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r117 |
 | 1.4 | 9ceb1e1 | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, in the RTL, and a spare pool with drive (2,172 cells, x4 and x8 drivers in every cluster), on a new layout with the outline, pins, pin order, macro placement and power grid of 1.3 | release run r106 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r105 |
 | 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT as a metal-only ECO on the spares of the 1.3 layout; its function is carried by release 1.4 | recorded run r80 of that commit's `signoff/mahaleb_ccd_eco.toml`: not signed off. Timing met (setup +10.4 ps, hold +8.1 ps); 60 pins over the slew limit at SS and one over the capacitance limit, on nets that x1 and x2 spares drove across the middle of the logic after the 1.3 pool's buffers there ran out (records r45 to r99). The clean-clone run r86 of f5d43f9 ends SIGNOFF OPEN with electrical the only open check |
 | 1.3 | 0f64e09 | a pool of 1,792 spare cells in 64 clusters, on a new layout with the function of 1.2 and its outline, pins, pin order, macro placement and power grid | release run r39 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (30 passed) |
@@ -42,7 +42,7 @@ release 1.2, at commit a64493a it rebuilds release 1.0 and applies the
 1.1 ECO to it, and at commit 9ceb1e1 it builds and signs off release 1.4.
 The release 1.5 figures below come from the recorded sign-off run r117 of
 the layout of run r116 (commit ff3feb1, built again byte for byte at each
-later commit); those of release
+later commit), which the release run r119 repeated; those of release
 1.4 from its recorded run r105, and those of release 1.3.1 from its run
 r80.
 
@@ -201,23 +201,20 @@ The test command, as `.ci/run` calls it:
 CI runs the function checks (lock, design, bench, coverage, mutants), the
 duty count, the flow to the final layout with its hand-off views, the early
 and layout checks of the sign-off, the scan, reset X and random-start tests,
-the equivalence check and the saturation proof. The release run, a
-clean-clone sign-off and CI of release 1.5 follow its commit (run record
-r109 to r121). On the release 1.4 commit 9ceb1e1, with the ECO checks of a
-metal-only change as an eleventh step, `make ci` with an empty HOME
-passed 11 steps of 11 in 29.6 minutes (run r108), and in a clean clone
-of it `make final` (6.5 minutes, DEF and GDS byte-equal to the project's
-build) and then `make signoff` (41.6 minutes, started once the release run
-had ended) passed (run r107): SIGNOFF PASS with 29 checks and the record
-among them, so its figures were those of release 1.4, and every project
-check, bad-input case and hand-off check passed. The lock is not
-applicable in a clone outside the project; the release run r106 compared
-it.
+the equivalence check and the saturation proof. On the release commit
+729c89a, `make ci` with an empty HOME passed 10 steps of 10 in 39.0 minutes
+(run r121), and in a clean clone of it `make final` (9.5 minutes, DEF and
+GDS byte-equal to the project's build) and then `make signoff` (66.6
+minutes, started once the release run had ended) passed (run r120):
+SIGNOFF PASS with 29 checks and the record among them, so its figures are
+those of this README, and every project check, bad-input case and hand-off
+check that it runs passed.
+The lock is not applicable in a clone outside the project; the release run
+r119 compared it.
 
 ## Closed and open items
 
-Closed in release 1.5 (recorded sign-off run r117, SIGNOFF PASS; release
-run below): on each axis the correlator's refinement gives 0 where a
+Closed in release 1.5 (commit 729c89a, release run r119, SIGNOFF PASS): on each axis the correlator's refinement gives 0 where a
 neighbour's score equals the peak's, so identical passes with a prior of 0
 and a reference chip without texture along one axis write the valid knot
 (0, 0) and read as unchanged. The bench and reference model at their locked
