@@ -60,12 +60,13 @@ Second review
 ====  ========  ===========================================  =============================================  ================================
 id    severity  failing case                                 fix                                            covered by
 ====  ========  ===========================================  =============================================  ================================
-S1    serious   Identical passes, prior 0, amplitude 50      The peak is chosen by the zero-mean            ``errors``
-                with a bright column 24: raw sums of         normalized score, computed with the window
-                products peak at +1 pixel and write a valid  sums and energies beside the products. A
-                knot of about +1.17 pixels.                  neighbour level with the peak gives that
-                                                             axis no sub-pixel step, so the knot is the
-                                                             valid (0, 0).
+S1    serious   Identical passes, prior 0, amplitude 50      The peak is chosen by the zero-mean            ``errors`` (tiles
+                with a bright column 24: raw sums of         normalized score, computed with the window     ``bright column`` and
+                products peak at +1 pixel and write a valid  sums and energies beside the products. On an   ``flat chip 0`` to
+                knot of about +1.17 pixels.                  axis along which the reference chip has no     ``flat chip 3``)
+                                                             texture only the centre shift is searched
+                                                             and the axis has no sub-pixel step, so the
+                                                             knot is the valid (0, 0).
 S2    serious   The left-neighbour flag stays set at column  The left flag is clear at column 0 of every    ``swath``
                 0 of a new tile row, so the first tile of    row.
                 each row blends with the previous row's
@@ -271,10 +272,15 @@ Status
 Every bench run named above passes on the RTL (sign-off bench check) and on
 the synthesized and routed netlists from three random starts and from all
 ones (gate-level check, runs r13 and r17). In S1 the
-reference chip has no texture along the pixel axis, so the shifts -2, -1 and
-0 on that axis tie at the top score. The tie rule keeps the centre shift,
-its left neighbour is level with it, so the refinement gives 0 on that axis,
-and the knot is the valid (0, 0), where raw sums gave a valid +1.17 pixels.
+reference chip has no texture along the pixel axis (each of its lines holds
+one amplitude), so the peak search takes only the shifts at ``v = 0`` and
+the refinement gives 0 on that axis; the knot is the valid (0, 0), where raw
+sums gave a valid +1.17 pixels. The ``errors`` run holds S1 itself (tile
+``bright column``) and four identical-pass tiles of that form whose new-pass
+columns just outside the chip differ from it by unequal amounts, among them
+S1 with pixel 7 one count darker and saturated amplitudes with random
+phases (tiles ``flat chip 0`` to ``flat chip 3``); every knot of them is
+(0, 0) on the RTL of release 1.6 (runs r122 and r123 in the run records).
 The `stalls` runs first missed R1, since their pauses fell before the chip lines
 were complete; a pause after beat 447 of the new pass on tiles of both
 parities now covers it, with the pass seen to start only after the tile's

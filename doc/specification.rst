@@ -128,10 +128,21 @@ Raw sums of products would pick a wrong peak next to bright pixels even for
 identical passes. The normalized score makes the peak follow the pattern and
 not the brightness.
 
-The peak ``s* = (u*, v*)`` is searched in the order ``u = -2 .. 2``
-(outer), ``v = -2 .. 2`` (inner). A later shift replaces the peak when its
-score is strictly greater, or when the scores are equal and the later shift
-lies nearer the centre of the search. The distance of a shift is ranked by
+The reference chip has no texture along the pixel axis when each of its 16
+lines holds a single amplitude, and none along the line axis when each of
+its 16 columns does; the chip store tests both as the chip's amplitudes
+arrive. Along such an axis the scores of the shifts differ only through
+new-pass pixels outside the reference chip and through the normalizer's
+rounding, and carry no position. The peak search therefore takes only the
+shifts at that axis's centre (``v = 0`` on the pixel axis, ``u = 0`` on the
+line axis; ``(0, 0)`` alone when the chip has no texture on either axis);
+these are the searched shifts, and the other shifts' scores take no part in
+the search. The knot then keeps the prior's whole-pixel shift on that axis.
+
+The peak ``s* = (u*, v*)`` is searched among the searched shifts in the
+order ``u = -2 .. 2`` (outer), ``v = -2 .. 2`` (inner). A later shift
+replaces the peak when its score is strictly greater, or when the scores
+are equal and the later shift lies nearer the centre of the search. The distance of a shift is ranked by
 ``max(|u|, |v|)`` first and by ``|u| + |v|`` second, which gives six ranks:
 
 ====  ======================================================================  ================================
@@ -151,21 +162,14 @@ stays the peak.
 
 Sub-pixel refinement, done separately on each axis with the three scores
 ``zl, z0, zr`` at ``u* - 1, u*, u* + 1`` (respectively ``v*``):
+``delta = 0`` on an axis along which the reference chip has no texture, and
 ``delta = 0`` when ``zl = z0`` or ``zr = z0``, since the axis then has no
-single peak and the knot keeps the whole-pixel shift on it. Otherwise
-``N = zl - zr``, ``D = zl - 2 z0 + zr`` and ``delta = -(128 N) / |D|``, with
-the integer division truncated toward zero. ``z0`` is the largest of the 25
-scores, so ``D`` is then negative, ``|N| < |D|`` and ``delta`` lies in -127
-to +127 (1/256 pixel).
-
-Where neither the reference chip nor the new-pass window has texture along
-one axis, the five scores on that axis are equal, the tie rule puts the peak
-on the axis's centre (``u* = 0`` or ``v* = 0``), both neighbours are level
-with it, and ``delta = 0``: the knot holds the whole-pixel shift of the prior
-on that axis. Where the reference chip has none and the new-pass window has
-texture only in its border on one side, as with a bright column just outside
-the reference chip, the shifts away from that side tie with the centre, a
-neighbour is level with the peak, and ``delta = 0`` again.
+single peak; in both cases the knot keeps the whole-pixel shift on that
+axis. Otherwise ``N = zl - zr``, ``D = zl - 2 z0 + zr`` and
+``delta = -(128 N) / |D|``, with the integer division truncated toward zero.
+``z0`` is the largest of the searched scores, and on an axis with texture
+the peak's neighbours are searched shifts, so ``D`` is then negative,
+``|N| < |D|`` and ``delta`` lies in -127 to +127 (1/256 pixel).
 
 A knot is valid when the peak is not on the search edge (``|u*| < 2`` and
 ``|v*| < 2``), its score is at least ``SCORE_MIN`` (as signed values), and the

@@ -23,6 +23,8 @@ module ccd_chip_store (
   output logic [5:0]  new_rows,
   output logic [31:0] ref_sum,
   output logic [47:0] ref_energy,
+  output logic [1:0]  ref_flat_pixel,
+  output logic [1:0]  ref_flat_line,
 
   input  logic        ref_request,
   input  logic        ref_write,
@@ -52,6 +54,7 @@ module ccd_chip_store (
 
   logic        sums_valid;
   logic        sums_first;
+  logic        sums_first_line;
   logic        sums_index;
   logic [9:0]  beat_sum;
   logic [17:0] beat_energy;
@@ -126,6 +129,7 @@ module ccd_chip_store (
 
   always_ff @(posedge clk) begin
     sums_first <= (ref_chip_row == 5'd0) && (ref_chip_slot == 3'd0);
+    sums_first_line <= (ref_chip_row == 5'd0);
     sums_index <= ref_chip_index;
     beat_sum <= amp_wide[0] + amp_wide[1] + amp_wide[2] + amp_wide[3];
     beat_energy <= amp_square[0] + amp_square[1] + amp_square[2] + amp_square[3];
@@ -143,6 +147,49 @@ module ccd_chip_store (
 
   assign ref_sum = {chip_sum[1], chip_sum[0]};
   assign ref_energy = {chip_energy[1], chip_energy[0]};
+
+  // reference chip texture: a chip has none along the pixel axis when each of its 16 lines holds one
+  // amplitude, and none along the line axis when each of its 16 columns does. A beat carries four
+  // pixels of a line; the line's first amplitude and the chip's first line are kept to compare the
+  // later beats with. The two chips arrive one after the other, so one copy of each serves both
+  logic [31:0]      texture_amp;
+  logic [1:0]       texture_slot;
+  logic             texture_beat_level;
+  logic [7:0]       line_first;
+  logic [3:0][31:0] chip_first_line;
+  logic             beat_pixel_flat;
+  logic             beat_line_flat;
+  logic [1:0]       chip_flat_pixel;
+  logic [1:0]       chip_flat_line;
+
+  always_ff @(posedge clk) begin
+    texture_amp <= ref_chip_amp;
+    texture_slot <= ref_chip_slot[1:0];
+    texture_beat_level <= (ref_chip_amp[15:8] == ref_chip_amp[7:0]) && (ref_chip_amp[23:16] == ref_chip_amp[7:0]) &&
+                          (ref_chip_amp[31:24] == ref_chip_amp[7:0]);
+  end
+
+  assign beat_pixel_flat = texture_beat_level && ((texture_slot == 2'd0) || (texture_amp[7:0] == line_first));
+  assign beat_line_flat = sums_first_line || (texture_amp == chip_first_line[texture_slot]);
+
+  always_ff @(posedge clk) begin
+    if (sums_valid && texture_slot == 2'd0) begin
+      line_first <= texture_amp[7:0];
+    end
+    if (sums_valid && sums_first_line) begin
+      chip_first_line[texture_slot] <= texture_amp;
+    end
+    if (sums_valid && sums_first) begin
+      chip_flat_pixel[sums_index] <= beat_pixel_flat;
+      chip_flat_line[sums_index] <= 1'b1;
+    end else if (sums_valid) begin
+      chip_flat_pixel[sums_index] <= chip_flat_pixel[sums_index] && beat_pixel_flat;
+      chip_flat_line[sums_index] <= chip_flat_line[sums_index] && beat_line_flat;
+    end
+  end
+
+  assign ref_flat_pixel = chip_flat_pixel;
+  assign ref_flat_line = chip_flat_line;
 
   // macros, arrival writes first
   assign ref_grant = ref_request && !ref_put;

@@ -47,6 +47,8 @@ module ccd_correlator
   logic [5:0]  new_rows;
   logic [31:0] ref_sum;
   logic [47:0] ref_energy;
+  logic [1:0]  ref_flat_pixel;
+  logic [1:0]  ref_flat_line;
   logic        ref_request;
   logic        ref_write;
   logic [6:0]  ref_address;
@@ -80,6 +82,8 @@ module ccd_correlator
     .new_rows(new_rows),
     .ref_sum(ref_sum),
     .ref_energy(ref_energy),
+    .ref_flat_pixel(ref_flat_pixel),
+    .ref_flat_line(ref_flat_line),
     .ref_request(ref_request),
     .ref_write(ref_write),
     .ref_address(ref_address),
@@ -656,7 +660,9 @@ module ccd_correlator
     end
   end
 
-  // peak search in shift order, ties to the shift nearest the prior
+  // peak search in shift order, ties to the shift nearest the prior. On an axis along which the
+  // reference chip has no texture only the centre shift is searched, since the scores along it differ
+  // only by new-pass pixels outside the chip and by the normalizer's rounding
   logic               score_valid;
   logic               score_negative;
   logic signed [16:0] score;
@@ -669,6 +675,8 @@ module ccd_correlator
   logic               score_last;
   logic               score_better;
   logic               score_tie;
+  logic               score_searched;
+  logic               peak_taken;
   logic [2:0]         score_rank;
   logic [2:0]         peak_rank;
   logic signed [16:0] peak_score;
@@ -700,11 +708,26 @@ module ccd_correlator
   assign score_rank = shift_rank(score_lag, score_column);
   assign peak_rank = shift_rank(peak_lag, peak_column);
   assign score_tie = (score == peak_score) && (score_rank < peak_rank);
-  assign score_better = score_first || (score > peak_score) || score_tie;
+  assign score_searched = !(ref_flat_line[score_chip] && score_lag != 3'd2) && !(ref_flat_pixel[score_chip] && score_column != 3'd2);
+  assign score_better = score_searched && (score_first || !peak_taken || (score > peak_score) || score_tie);
   assign best_score = score_better ? score : peak_score;
   assign best_index = score_better ? score_index : peak_index;
   assign best_lag = score_better ? score_lag : peak_lag;
   assign best_column = score_better ? score_column : peak_column;
+
+  // a searched shift has been taken since the first shift of the chip
+  always_ff @(posedge clk) begin
+    if (score_valid) begin
+      peak_taken <= (peak_taken && !score_first) || score_searched;
+    end
+  end
+
+  // the centre shift is always searched, so the search ends on a searched shift
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && score_valid && score_last) begin
+      assert (peak_taken || score_searched);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (score_valid) begin
@@ -784,6 +807,8 @@ module ccd_correlator
   logic [2:0]         refine_column;
   logic               refine_edge;
   logic               refine_pass;
+  logic               refine_flat_line;
+  logic               refine_flat_pixel;
   logic signed [16:0] neighbour [4];
   logic               divide_start;
   logic               line_done;
@@ -874,6 +899,8 @@ module ccd_correlator
       refine_column <= best_column;
       refine_edge <= best_edge;
       refine_pass <= best_pass;
+      refine_flat_line <= ref_flat_line[score_chip];
+      refine_flat_pixel <= ref_flat_pixel[score_chip];
     end
     if (ref_returning && ref_returning_refine) begin
       neighbour[ref_returning_index] <= ref_read_data[16:0];
@@ -885,10 +912,11 @@ module ccd_correlator
   assign pixel_slope = {neighbour[2][16], neighbour[2]} - {neighbour[3][16], neighbour[3]};
   assign pixel_curvature = {{2{neighbour[2][16]}}, neighbour[2]} + {{2{neighbour[3][16]}}, neighbour[3]} - {refine_score[16], refine_score, 1'b0};
 
-  // a neighbour level with the peak leaves the axis without a single peak, and the knot
-  // keeps the whole-pixel shift on that axis
-  assign line_level = (neighbour[0] == refine_score) || (neighbour[1] == refine_score);
-  assign pixel_level = (neighbour[2] == refine_score) || (neighbour[3] == refine_score);
+  // a neighbour level with the peak leaves the axis without a single peak, and a reference chip
+  // without texture along the axis gives no position on it: either way the knot keeps the
+  // whole-pixel shift on that axis
+  assign line_level = refine_flat_line || (neighbour[0] == refine_score) || (neighbour[1] == refine_score);
+  assign pixel_level = refine_flat_pixel || (neighbour[2] == refine_score) || (neighbour[3] == refine_score);
 
   ccd_corr_divider u_divide_line (
     .clk(clk),
@@ -918,7 +946,8 @@ module ccd_correlator
     end
   end
 
-  // the peak is the largest score, so a zero curvature comes only with level neighbours
+  // the peak is the largest searched score and its neighbours on an axis with texture are searched,
+  // so a zero curvature comes only with level neighbours or an axis without texture
   always_ff @(posedge clk) begin
     if (checks_armed && !rst && divide_start) begin
       assert (line_level || line_curvature != '0);

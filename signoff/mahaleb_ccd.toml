@@ -104,6 +104,18 @@ fails = "bench"
 patch = "tests/cases/refine_pixel_left_unchecked.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/flat_search_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/flat_delta_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/flat_flags_not_restarted.patch"
+fails = "bench"
+
 [[goal]]
 figure = "power_mw"
 max = 270

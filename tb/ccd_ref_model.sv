@@ -278,6 +278,9 @@ package ccd_ref_model;
       int line_offset;
       int pixel_offset;
       logic [16:0] score_field;
+      bit flat_pixel;
+      bit flat_line;
+      bit first;
 
       prior_line = int'($signed(prior[31:16]));
       prior_pixel = int'($signed(prior[15:0]));
@@ -308,6 +311,16 @@ package ccd_ref_model;
           end
         dr = 256 * srr - sr * sr;
 
+        // axes along which the reference chip has no texture: every chip line holds one amplitude
+        // (pixel axis), every chip column holds one amplitude (line axis)
+        flat_pixel = 1;
+        flat_line = 1;
+        for (int y = 0; y < chip_pixels; y++)
+          for (int x = 0; x < chip_pixels; x++) begin
+            if (ref_chip[y][x] != ref_chip[y][0]) flat_pixel = 0;
+            if (ref_chip[y][x] != ref_chip[0][x]) flat_line = 0;
+          end
+
         // scores over the search
         for (int u = -2; u <= 2; u++)
           for (int v = -2; v <= 2; v++) begin
@@ -326,18 +339,23 @@ package ccd_ref_model;
             score[chip][u + 2][v + 2] = num >= 0 ? g : -g;
           end
 
-        // peak, equal scores go to the shift nearer the centre
-        best = score[chip][0][0];
-        pu = -2;
-        pv = -2;
+        // peak, equal scores go to the shift nearer the centre. on an axis without texture in the
+        // reference chip only the centre shift is searched, since the scores along it differ only by
+        // new-pass pixels outside the chip and by rounding
+        best = 0;
+        pu = 0;
+        pv = 0;
+        first = 1;
         for (int u = -2; u <= 2; u++)
           for (int v = -2; v <= 2; v++)
-            if (score[chip][u + 2][v + 2] > best ||
-                (score[chip][u + 2][v + 2] == best && shift_rank(u, v) < shift_rank(pu, pv))) begin
-              best = score[chip][u + 2][v + 2];
-              pu = u;
-              pv = v;
-            end
+            if (!(flat_line && u != 0) && !(flat_pixel && v != 0))
+              if (first || score[chip][u + 2][v + 2] > best ||
+                  (score[chip][u + 2][v + 2] == best && shift_rank(u, v) < shift_rank(pu, pv))) begin
+                best = score[chip][u + 2][v + 2];
+                pu = u;
+                pv = v;
+                first = 0;
+              end
         peak_u[chip] = pu;
         peak_v[chip] = pv;
 
@@ -345,8 +363,8 @@ package ccd_ref_model;
         delta_u = 0;
         delta_v = 0;
         if (!on_edge) begin
-          delta_u = refine(score[chip][pu + 1][pv + 2], best, score[chip][pu + 3][pv + 2]);
-          delta_v = refine(score[chip][pu + 2][pv + 1], best, score[chip][pu + 2][pv + 3]);
+          if (!flat_line) delta_u = refine(score[chip][pu + 1][pv + 2], best, score[chip][pu + 3][pv + 2]);
+          if (!flat_pixel) delta_v = refine(score[chip][pu + 2][pv + 1], best, score[chip][pu + 2][pv + 3]);
         end
         valid = !on_edge && best >= score_min && !faulty();
 

@@ -1122,6 +1122,52 @@ module mahaleb_ccd_tb;
                      knot_line(entry.tile.knot[0]), knot_pixel(entry.tile.knot[0]), entry.tile.peak_u[0],
                      entry.tile.peak_v[0], entry.tile.knot[0][KNOT_VALID]));
 
+    // identical passes whose reference chips have no texture along the pixel axis, with new-pass
+    // columns just outside the chips (pixels 7 and 24) that differ from them by unequal amounts:
+    // review case 1 with pixel 7 one count darker; amplitude 50 with 100 and 75 there; saturated
+    // amplitudes with a random phase and 50 and 250, then 50 and 254 there. The knots stay at the
+    // centre shift on the pixel axis
+    for (int kind = 0; kind < 4; kind++) begin
+      entry = new($sformatf("flat chip %0d", kind));
+      for (int y = 0; y < tile_lines; y++)
+        for (int x = 0; x < tile_pixels; x++) begin
+          int amplitude_value;
+          int magnitude;
+          int i_value;
+          int q_value;
+          logic [31:0] phase;
+          if (kind < 2) begin
+            amplitude_value = 50;
+            if (kind == 0 && x == 7) amplitude_value = 49;
+            if (kind == 0 && x == 24) amplitude_value = 100;
+            if (kind == 0 && x == 25) amplitude_value = 25;
+            if (kind == 1 && x == 7) amplitude_value = 100;
+            if (kind == 1 && x == 24) amplitude_value = 75;
+            if (y == 16 || (kind == 1 && y == 48)) amplitude_value = 2 * amplitude_value;
+            entry.tile.new_pixel[y][x] = 32'(64 * amplitude_value);
+          end else begin
+            magnitude = 24000;
+            if (x == 7) magnitude = 64 * 50;
+            if (x == 24) magnitude = 64 * (kind == 2 ? 250 : 254);
+            if (y == 16 || y == 48) magnitude = 64 * 25;
+            phase = stimulus::hash_point(48 + kind, y, x);
+            i_value = int'(phase[15:0]) % (magnitude + 1);
+            q_value = magnitude - i_value;
+            if (phase[16]) i_value = -i_value;
+            if (phase[17]) q_value = -q_value;
+            entry.tile.new_pixel[y][x] = {16'(q_value), 16'(i_value)};
+          end
+          entry.tile.ref_pixel[y][x] = entry.tile.new_pixel[y][x];
+        end
+      plan(entry);
+      for (int chip = 0; chip < 2; chip++)
+        if (knot_line(entry.tile.knot[chip]) != 0 || knot_pixel(entry.tile.knot[chip]) != 0 ||
+            (chip == 0 && entry.tile.knot[chip][KNOT_VALID] !== 1'b1))
+          fail($sformatf("flat chip %0d knot %0d is (%0d, %0d) with peak (%0d, %0d) valid %b in the model", kind, chip,
+                         knot_line(entry.tile.knot[chip]), knot_pixel(entry.tile.knot[chip]), entry.tile.peak_u[chip],
+                         entry.tile.peak_v[chip], entry.tile.knot[chip][KNOT_VALID]));
+    end
+
     // identical passes of amplitudes 100 and 164 in equal numbers on every
     // chip line, so the window energy Dn of every even pixel shift is 2^26
     entry = new("balanced chips");
