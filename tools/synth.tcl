@@ -32,7 +32,9 @@ set_layout_estimate -figures {leak_price 0.1}
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# the netlist hangs on the order in which gates are met, and a small change of the text draws it anew by
+# several per cent: four draws are built and the best by the estimate stands
+synthesize -effort $::env(SYNTH_EFFORT) -tries 4 -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cells.rpt
