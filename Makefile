@@ -191,7 +191,7 @@ SIM_MACROS = $(foreach macro,$(MACROS),models/$(macro).sv)
 SCAN_NETLIST = $(SYNTH_DIR)/final.v
 SCAN_CHAINS = $(FLOW_DIR)/scan_chains.tsv
 
-.PHONY: scan_test xprop_test assert_test
+.PHONY: scan_test xprop_test assert_test refine_cases
 
 $(DFT_DIR)/placed.v: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(DFT_DIR)
@@ -208,6 +208,11 @@ xprop_test: $(SYNTH_DIR)/synth.v
 	python3 scripts/xprop_reset_test --netlist $(SYNTH_DIR)/synth.v --out $(DFT_DIR)/xprop_synth \
 		--simulator '$(SIM_RUN)' --cells $(SIM_CELLS) --macros $(SIM_MACROS)
 
+# the project's cases of the correlator's refinement: the errors run of a copy of the locked bench with
+# the tiles of tb/refine/refine_cases.patch added
+refine_cases:
+	bash scripts/refine_cases $(BUILD)/refine_cases $(SIM_MACROS) $(RTL_FILES)
+
 # the RTL checks from a random start, quiet through reset and each caught once after it
 assert_test:
 	python3 scripts/assert_start_test --rtl $(RTL_FILES) --out $(DFT_DIR)/assert_start \
@@ -217,7 +222,7 @@ assert_test:
 SIGNOFF_CONFIG = signoff/mahaleb_ccd.toml
 CI_JOBS ?= 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci_function duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv saturation
+CI_STEPS = ci_function refine_cases duty_count ci_flow ci_early ci_layout scan_test xprop_test assert_test equiv saturation
 
 .PHONY: ci $(CI_STEPS) signoff
 
@@ -244,7 +249,7 @@ ci:
 # the whole sign-off, the project's own checks and the hand-off views, outside CI
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check_floorplan check_routed check_spares clock_report path_report scan_test xprop_test assert_test equiv duty_count
+	$(MAKE) --no-print-directory check_floorplan check_routed check_spares clock_report path_report refine_cases scan_test xprop_test assert_test equiv duty_count
 	python3 scripts/check_flow.py $(FLOW_DIR)/eco.figures
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory saturation

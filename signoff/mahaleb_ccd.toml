@@ -102,7 +102,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/refine_pixel_left_unchecked.patch"
-fails = "bench"
+command = "make refine_cases"
+says = "refine_cases: FAIL"
 
 [[fault]]
 patch = "tests/cases/flat_search_unmasked.patch"
@@ -115,6 +116,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/flat_flags_not_restarted.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/flat_line_search_unmasked.patch"
+command = "make refine_cases"
+says = "refine_cases: FAIL"
+
+[[fault]]
+patch = "tests/cases/flat_line_delta_kept.patch"
+command = "make refine_cases"
+says = "refine_cases: FAIL"
 
 [[goal]]
 figure = "power_mw"
