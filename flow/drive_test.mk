@@ -6,8 +6,9 @@
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 DRIVE_DIR = $(BUILD)/drive_test
 DRIVE_CASE ?= middle
-# clusters of the current layout: c01 and c02 on the west edge (x 6.6 um, y 59.6 and 81.2 um), c56 and c57
-# on the east edge (x 242 um, y 58.3 and 81.6 um), c26 a middle cluster between them (129.4, 81.0 um)
+# clusters of the current layout: c01 and c02 on the west edge (x 6.8 and 6.5 um, y 59.2 and 81.6 um), c56
+# and c57 on the east edge (x 242.3 and 241.9 um, y 59.0 and 81.5 um), c26 a middle cluster between them
+# (128.7, 83.5 um)
 DRIVE_LOADS = spare_c02_nand2_0:A,spare_c02_nand2_1:A,spare_c01_nand2_0:A,spare_c57_nand2_0:A,spare_c57_nand2_1:A,spare_c56_nand2_0:A
 DRIVE_DRIVER_middle = spare_c26_buf8_0
 DRIVE_DRIVER_end = spare_c02_buf8_0
