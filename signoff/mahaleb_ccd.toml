@@ -97,6 +97,11 @@ patch = "tests/cases/tie_edge_rank_by_sum.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/tie_line_rank_wrapped.patch"
+command = "make refine_cases"
+says = "refine_cases: FAIL"
+
+[[fault]]
 patch = "tests/cases/refine_level_dropped.patch"
 fails = "bench"
 
