@@ -9,21 +9,23 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.5, commit 729c89a (release run r119), is the block to integrate.
-It corrects the correlator's sub-pixel refinement of release 1.4, with the
-die, outline, supplies, pins, pin order, macro places and power grid of
+Release 1.6 (its commit is named in the README) is the block to
+integrate. It changes the correlator's peak search and refinement of
+release 1.5 on an axis along which the reference chip has no texture, with
+the die, outline, supplies, pins, pin order, macro places and power grid of
 release 1.0, so an SoC floorplan and grid made for release 1.0 take it
 unchanged, while the netlist, GDS, SPEF, timing models and constraints are
-new. The section Changes from release 1.4 gives every figure that changed,
-from the layout of run r116 and its recorded sign-off, run r117; the
-sections after it do the same for releases 1.4, 1.3 and 1.2. The sections
-before them give the figures of release 1.0 (layout of run r15 and its
-sign-off, run r17), where a table names those runs, except the section
-Modes and scan, which gives release 1.5's; they describe the block's
-structure, which every later release keeps. Release 1.0 is commit 067dfe5,
-release 1.1, which changed the peak search by a functional ECO on that
-layout, is commit a64493a, release 1.2 commit f576b64, release 1.3 commit
-0f64e09 and release 1.4 commit 9ceb1e1. Release 1.3.1, a metal-only change
+new. The section Changes from release 1.5 gives every figure that changed,
+from the layout of run r127 and its recorded sign-off, run r130; the
+sections after it do the same for releases 1.5, 1.4, 1.3 and 1.2. The
+sections before them give the figures of release 1.0 (layout of run r15
+and its sign-off, run r17), where a table names those runs, except the
+section Modes and scan, which gives release 1.6's; they describe the
+block's structure, which every later release keeps. Release 1.0 is commit
+067dfe5, release 1.1, which changed the peak search by a functional ECO on
+that layout, is commit a64493a, release 1.2 commit f576b64, release 1.3
+commit 0f64e09, release 1.4 commit 9ceb1e1 and release 1.5 commit 729c89a.
+Release 1.3.1, a metal-only change
 that carried the count on the 1.3 spares, was not signed off, and release
 1.4 took its place. The GDS is written without date stamps, so the SHA-256
 in the manifest repeats from one build to the next.
@@ -273,40 +275,40 @@ modes are defined in the Mahaleb-CCD specification, section Clocks, resets
 and modes.
 
 Scan is full except for the eight flops of the two reset synchronizers and
-the 316 unused spare flops, with 14,528 scan flops in 16 chains. No chain
+the 308 unused spare flops, with 14,707 scan flops in 16 chains. No chain
 crosses clocks, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
-Chains 9, 12, 14 and 15 invert from ``scan_in`` to ``scan_out``: the kit's
-scan flop has only QN, so each flop inverts, and these chains hold an odd
-number of flops.
+Chains 9, 10, 12, 14 and 15 invert from ``scan_in`` to ``scan_out``: the
+kit's scan flop has only QN, so each flop inverts, and these chains hold an
+odd number of flops.
 
 =====  ========  =====  ===============  ================
 chain  clock     flops  ``scan_in``, x   ``scan_out``, x
 =====  ========  =====  ===============  ================
-0      ``clk``   960    6.108            152.268
-1      ``clk``   960    7.788            150.588
-2      ``clk``   960    8.028            150.348
-3      ``clk``   960    8.268            150.108
-4      ``clk``   960    8.508            149.868
-5      ``clk``   960    8.748            149.628
-6      ``clk``   960    8.988            149.388
-7      ``clk``   960    9.228            149.148
-8      ``clk``   960    255.228          148.908
-9      ``clk``   959    255.468          148.668
-10     ``clk``   960    6.348            152.028
-11     ``clk``   960    6.588            151.788
-12     ``clk``   959    6.828            151.548
-13     ``clk``   960    7.068            151.308
-14     ``clk``   959    7.308            151.068
+0      ``clk``   972    6.108            152.268
+1      ``clk``   972    7.788            150.588
+2      ``clk``   972    8.028            150.348
+3      ``clk``   972    8.268            150.108
+4      ``clk``   972    8.508            149.868
+5      ``clk``   972    8.748            149.628
+6      ``clk``   972    8.988            149.388
+7      ``clk``   972    9.228            149.148
+8      ``clk``   972    255.228          148.908
+9      ``clk``   971    255.468          148.668
+10     ``clk``   971    6.348            152.028
+11     ``clk``   972    6.588            151.788
+12     ``clk``   971    6.828            151.548
+13     ``clk``   972    7.068            151.308
+14     ``clk``   971    7.308            151.068
 15     ``pclk``  131    7.548            150.828
 =====  ========  =====  ===============  ================
 
-Scan chains of the routed layout of run r116 (scan stitch and scan shift
+Scan chains of the routed layout of run r127 (scan stitch and scan shift
 test) and the pin order file.
 
-``scan_en`` drives the scan enable of 14,528 flops and 71 clock gates. At SS
-in the shift mode the last of them, ``u_warp.base_line_q[26]``, sees it
-1,848 ps after the port, with 5,515 ps of slack against the 10 ns period
-(clock report, run r116). The tester must change ``scan_en`` at least that
+``scan_en`` drives the scan enable of 14,707 flops and 71 clock gates. At SS
+in the shift mode the last flop, ``u_correlator.u_normalizer.s5_s[7]``,
+sees it 2,107 ps after the port, and the least slack, 5,257 ps against the
+10 ns period, lies at a clock gate (clock report, run r127). The tester must change ``scan_en`` at least that
 long before the next active clock edge.
 
 Power and IR drop
@@ -465,9 +467,83 @@ Not checked
   cell delays, and the drop is static only.
 * Equivalence of the routed netlist to the RTL was checked in the
   functional mode only and without ``scan_out``. In the sign-off's own
-  comparison 2,044 of 47,593 compare points rest on random cycles.
+  comparison 2,059 of 48,274 compare points rest on random cycles (run
+  r130).
 * The crossings check did not search the shift mode, and lists the
   test-mode bypass of ``rst_n`` without verifying it.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 is a new implementation of release 1.5 with one change of
+function: on an axis along which the reference chip has no texture (each of
+its 16 lines holds one amplitude for the pixel axis, each of its 16 columns
+for the line axis) the correlator's peak search takes only the centre
+shift, and the refinement gives 0 on that axis (Mahaleb-CCD specification,
+section Correlator). Two identical passes with a prior of 0 and a reference
+chip without texture along one axis now write the valid knot (0, 0)
+whatever the new pass holds just outside the chip, where release 1.5 gave 0
+only where a neighbour's score equalled the peak's, and otherwise wrote a
+knot up to half a pixel off, or a whole pixel off on saturated amplitudes,
+so that unchanged ground read as changed. Ports, registers, latencies,
+throughput, outline, pins, pin order, macro placement, power grid and
+constraints are those of release 1.5; synthesis keeps the best of four
+draws of the netlist. The figures come from the layout of run r127 and its
+recorded sign-off, run r130; those of release 1.5 from its runs r116
+and r117.
+
+==============================  ===========================================================
+view                            change from release 1.5
+==============================  ===========================================================
+``mahaleb_ccd_pins.csv``,       the pin order file unchanged; the signal pins of the
+``mahaleb_ccd.lef``             floorplan equal release 1.5's (PINS section of the
+                                floorplan DEF, rebuilt at 729c89a); the LEF's size, origin
+                                and class the same; obstructions follow the new routing
+``mahaleb_ccd_func.sdc``,       the same budgets; the ``clk`` reference register nearest the
+``mahaleb_ccd_shift.sdc``       mean clock arrival is ``u_coherence.qq_c8[0][18]``, the
+                                ``pclk`` one ``u_apb.irq``; no new exception
+``mahaleb_ccd.v``,              new: the texture test of the reference chips (179 flops, 176
+``mahaleb_ccd.gds``,            of them in the chip store) and the search mask, a new draw
+``mahaleb_ccd_<corner>.spef``   of the netlist, 68 clusters of spare cells (2,292 cells, 308
+                                of them scan flops, 172 BUFx8), and a new placement, tree
+                                and routing
+``mahaleb_ccd_<corner>.lib``    new; within -0.82, +0.60 and -0.40 ps of the flat layout at
+                                SS, TT and FF
+==============================  ===========================================================
+
+The pool keeps the mix a cluster of release 1.5 and its 18 middle clusters;
+the number of outer clusters follows the placement, now 50 against 52, and
+every logic cell lies within 23.44 um of a cluster. The spares must stay in
+the SoC's netlist as they are: every spare is ``dont_touch`` in the block's
+database, and the unused spare flops are outside the scan chains.
+
+==================================  ======================  ======================
+figure                              release 1.5             release 1.6
+==================================  ======================  ======================
+setup slack, SS, func               +3.434 ps               +8.264 ps
+hold slack, FF, func                +8.055 ps               +6.366 ps
+setup slack, SS, shift              +6,639 ps               +6,609 ps
+power, workload (estimate)          236.8 mW                237.3 mW
+static drop, worst rail (estimate)  1.13%                   1.13%
+clk latency, skew (sign-off)        240.98, 30.57 ps        258.60, 31.03 ps
+port register skew (sign-off)       17.38 ps                19.75 ps
+clk flops and gates at SS, mean     240.1 ps                256.3 ps
+clk flops and gates at FF, mean     141.9 ps                152.0 ps
+SRAM clock pins from flop mean      22.0 ps SS, 11.6 FF     17.3 ps SS, 15.9 FF
+SRAM clock pin slew                 13.1 to 30.4 ps         13.1 to 30.0 ps
+model against flat, SS, TT, FF      +0.46, +0.54, +0.43 ps  -0.82, +0.60, -0.40 ps
+placed cells (sign-off count)       95,627                  96,222
+spare cells                         2,352                   2,292
+cell area                           14,450.1 um2            14,535.5 um2
+wire length                         662,230 um              676,784 um
+==================================  ======================  ======================
+
+The SoC must balance its clock to the new timing models: the insertion at
+SS rises by about 16 ps. The worst setup path runs inside the
+correlator's normalizer at SS, and the worst hold path is a scan path
+between the coherence unit's two normalizers at FF. The 14,707 scan flops
+are release 1.5's 14,528 and the 179 of the texture test, stitched anew on
+the new placement (section Modes and scan).
 
 Changes from release 1.4
 ------------------------
@@ -475,14 +551,16 @@ Changes from release 1.4
 Release 1.5 is a new implementation of release 1.4 with one change of
 function: on each axis the correlator's sub-pixel refinement gives 0 where
 a neighbour's score equals the peak's, so that an axis without a single
-peak keeps the whole-pixel shift (Mahaleb-CCD specification, section
-Correlator). Two identical passes with a prior of 0 and a reference chip
-without texture along one axis now write the valid knot (0, 0), where
-release 1.4 wrote a valid knot half a pixel off and the tile read as
-changed. Ports, registers, latencies, throughput, outline, pins, pin order,
-macro placement, power grid and constraints are those of release 1.4. The
-figures come from the layout of run r116 and its recorded sign-off, run
-r117; those of release 1.4 from its runs r102 and r105.
+peak keeps the whole-pixel shift. Two identical passes with a prior of 0
+and a reference chip without texture along one axis wrote the valid knot
+(0, 0) where the new pass was level on that axis or textured just outside
+the chip on one side only, as in case S1 of the design review, where
+release 1.4 wrote a valid knot half a pixel off; release 1.6 gives (0, 0)
+for every such pass (section Changes from release 1.5). Ports, registers,
+latencies, throughput, outline, pins, pin order, macro placement, power
+grid and constraints are those of release 1.4. The figures come from the
+layout of run r116 and its recorded sign-off, run r117; those of release
+1.4 from its runs r102 and r105.
 
 ==============================  ===========================================================
 view                            change from release 1.4

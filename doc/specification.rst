@@ -694,14 +694,14 @@ buffers (154 of them in the 18 middle clusters, about 8.6 a cluster) and
 about 330 gates, and release 1.3's cluster held one ``BUFx2``, one
 ``BUFx4``, one ``INVx2`` and one ``INVx4``, so x1 and x2 gates stood in for
 buffers and drove nets of 123 to 263 um half-perimeter, which left 60 pins
-over the slew limit. By region, on the layout of run r114:
+over the slew limit. By region, on the layout of run r127:
 
 ==============  ========  =====  =======  =====  ====  =====
 region          clusters  flops  drivers  gates  ties  cells
 ==============  ========  =====  =======  =====  ====  =====
 middle          18        108    288      360    36    792
-outer           52        208    312      936    104   1,560
-pool            70        316    600      1,296  140   2,352
+outer           50        200    300      900    100   1,500
+pool            68        308    588      1,260  136   2,292
 ==============  ========  =====  =======  =====  ====  =====
 
 The middle region alone then holds 108 flops, 288 drivers and 360 gates
@@ -715,11 +715,11 @@ the gates and drivers LVT, never SLVT, so the pool leaves the 28% SLVT cap
 alone.
 
 The middle region is the same on every layout; the number of outer
-clusters follows the placement. On the layout of run r114 the pool has 70
-clusters and 2,352 cells, 2.6% of the 89,778 placed logic and spare cells,
-taps, fill and tie-offs aside. Every logic cell lies within 24.34 um of a
+clusters follows the placement. On the layout of run r127 the pool has 68
+clusters and 2,292 cells, 2.5% of the 90,101 placed logic and spare cells,
+taps, fill and tie-offs aside. Every logic cell lies within 23.44 um of a
 cluster on the routed layout, and release 1.3's class of 32 flops and 200
-gates lies within 42.4 um of the median logic cell (52 um in release 1.3).
+gates lies within 43.4 um of the median logic cell (52 um in release 1.3).
 ``scripts/check_spares.py`` checks the pool on the placed and the routed
 DEF: each cluster's cells against its region's mix, the 18 middle clusters
 as the nearest to the region's centre, flops, drivers by drive strength and

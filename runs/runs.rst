@@ -98,6 +98,15 @@ r118   drive test, scratch       d20ef65      -         -         -       -     
 r119   1.5 release sign-off      729c89a      +3.4      0         +8.1    -         0      95,627  14,450
 r120   clean clone, sign-off     729c89a      +3.4      0         +8.1    -         0      95,627  14,450
 r121   CI, empty HOME            729c89a      -         -         -       -         -      -       -
+r122   1.6 bench before change   9578f23      -         -         -       -         -      -       -
+r123   rule: lock to bench       ae42002      -         -         -       -         -      -       -
+r124   1.6 first layout, flow    ae42002      -5.7      -13.1     +8.2    -         0      94,517  14,365
+r125   faults, 18 of 19          ae42002      -         -         -       -         -      -       -
+r126   line-axis probe           ae42002      -         -         -       -         -      -       -
+r127   layout, four draws        faba03b      +8.1      0         +6.4    41        0      95,317  14,496
+r128   faults, 21 of 21          792a41c      -         -         -       -         -      -       -
+r129   drive test, scratch       5ed9a0a      -         -         -       -         0      -       -
+r130   sign-off, recorded        5ed9a0a      +8.3      0         +6.4    -         0      96,222  14,535
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -220,10 +229,22 @@ layout was to be replaced (r112's reach miss, r114's port-path margin) and
 are not counted; r115's row gives the setup slack its slack check had
 reported. r117 and the later rows give the sign-off's figures. r118 is two
 scratch copies of r116's layout, judged by the sign-off's electrical check
-alone. ``runs/signoff.csv`` holds the figures of r117.
+alone. ``runs/signoff.csv`` held the figures of r117 for release 1.5.
+
+Rows r122 to r130 are release 1.6 (run record r122 to r130). r122 ran
+the locked bench on the RTL before the texture rule in a scratch copy, and
+r126 a scratch copy of the locked bench with the flat chip tiles turned by
+a quarter; r123, r125 and r128 are sign-off runs with ``--only``. r124 and
+r127 give the flow's own figures at the end of its ECO stage, built at 8
+threads; r124's global route overflow was not kept, r127's counts edges
+over the derated capacity before repair (none short of tracks). r127 ran in
+a separate build folder and was copied into the project's. r129 is two
+scratch copies of r127's layout, judged by the sign-off's electrical check
+alone. r130 and the later rows give the sign-off's figures.
+``runs/signoff.csv`` holds the figures of r130.
 
 Records: r01_first_synthesis.rst, r02_placement.rst, r07_first_signoff.rst,
 r09_second_signoff.rst, r10_power_grid.rst, r13_signed_off.rst,
 r14_closure.rst, r18_release.rst, r22_eco.rst, r27_power.rst,
 r36_spares.rst, r40_eco.rst, r45_eco_timing.rst, r87_eco_electrical.rst,
-r100_release_1_4.rst, r109_release_1_5.rst.
+r100_release_1_4.rst, r109_release_1_5.rst, r122_release_1_6.rst.

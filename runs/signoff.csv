@@ -2,19 +2,19 @@ name,figure,value
 mahaleb_ccd,bench_read_latency_cycles,1
 mahaleb_ccd,bench_tile_cycles,1064
 mahaleb_ccd,bench_window_latency_cycles,21
-mahaleb_ccd,cell_area_um2,14450.1
+mahaleb_ccd,cell_area_um2,14535.5
 mahaleb_ccd,core_area_um2,50078
 mahaleb_ccd,die_area_um2,51057.9
 mahaleb_ccd,excepted_endpoints,1542
 mahaleb_ccd,exceptions,15
-mahaleb_ccd,hold_slack_ns,0.008055
+mahaleb_ccd,hold_slack_ns,0.006366
 mahaleb_ccd,max_delays_ns,15.709
 mahaleb_ccd,period_ns,0.709
-mahaleb_ccd,power_mw,236.79
-mahaleb_ccd,setup_slack_ns,0.003434
-mahaleb_ccd,synth_cells,82721
-mahaleb_ccd,timed_endpoints,64776
-mahaleb_ccd,wire_length_um,662230
+mahaleb_ccd,power_mw,237.259
+mahaleb_ccd,setup_slack_ns,0.008264
+mahaleb_ccd,synth_cells,82842
+mahaleb_ccd,timed_endpoints,65492
+mahaleb_ccd,wire_length_um,676784
 mahaleb_ccd-eco,bench_read_latency_cycles,1
 mahaleb_ccd-eco,bench_tile_cycles,1064
 mahaleb_ccd-eco,bench_window_latency_cycles,21
