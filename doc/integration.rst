@@ -9,26 +9,25 @@ timing budgets are given in the Mahaleb-CCD interface, and the derivation of
 the outline and the grid in the Mahaleb-CCD specification, sections
 Floorplan and Power grid.
 
-Release 1.6 (its commit is named in the README) is the block to
-integrate. It changes the correlator's peak search and refinement of
-release 1.5 on an axis along which the reference chip has no texture, with
-the die, outline, supplies, pins, pin order, macro places and power grid of
-release 1.0, so an SoC floorplan and grid made for release 1.0 take it
-unchanged, while the netlist, GDS, SPEF, timing models and constraints are
-new. The section Changes from release 1.5 gives every figure that changed,
-from the layout of run r127 and its recorded sign-off, run r130; the
-sections after it do the same for releases 1.5, 1.4, 1.3 and 1.2. The
-sections before them give the figures of release 1.0 (layout of run r15
-and its sign-off, run r17), where a table names those runs, except the
-section Modes and scan, which gives release 1.6's; they describe the
-block's structure, which every later release keeps. Release 1.0 is commit
-067dfe5, release 1.1, which changed the peak search by a functional ECO on
-that layout, is commit a64493a, release 1.2 commit f576b64, release 1.3
-commit 0f64e09, release 1.4 commit 9ceb1e1 and release 1.5 commit 729c89a.
-Release 1.3.1, a metal-only change
-that carried the count on the 1.3 spares, was not signed off, and release
-1.4 took its place. The GDS is written without date stamps, so the SHA-256
-in the manifest repeats from one build to the next.
+Release 1.6, commit db64568 (release run r131), is the block to integrate.
+It changes the correlator's peak search and refinement of release 1.5 on an
+axis along which the reference chip has no texture, with the die, outline,
+supplies, pins, pin order, macro places and power grid of release 1.0, so an
+SoC floorplan and grid made for release 1.0 take it unchanged, while the
+netlist, GDS, SPEF, timing models and constraints are new. The section
+Changes from release 1.5 gives every figure that changed, from the layout of
+run r127 and its recorded sign-off, run r130; the sections after it do the
+same for releases 1.5, 1.4, 1.3 and 1.2. The sections before them give the
+figures of release 1.0 (layout of run r15 and its sign-off, run r17), where
+a table names those runs, except the section Modes and scan, which gives
+release 1.6's; they describe the block's structure, which every later
+release keeps. Release 1.0 is commit 067dfe5, release 1.1, which changed the
+peak search by a functional ECO on that layout, is commit a64493a, release
+1.2 commit f576b64, release 1.3 commit 0f64e09, release 1.4 commit 9ceb1e1
+and release 1.5 commit 729c89a. Release 1.3.1, a metal-only change that
+carried the count on the 1.3 spares, was not signed off, and release 1.4
+took its place. The GDS is written without date stamps, so the SHA-256 in
+the manifest repeats from one build to the next.
 Each table names the report it was taken from. Coordinates are in
 micrometres from the lower left corner of the block, and times are in ps.
 

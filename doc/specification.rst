@@ -142,8 +142,9 @@ the search. The knot then keeps the prior's whole-pixel shift on that axis.
 The peak ``s* = (u*, v*)`` is searched among the searched shifts in the
 order ``u = -2 .. 2`` (outer), ``v = -2 .. 2`` (inner). A later shift
 replaces the peak when its score is strictly greater, or when the scores
-are equal and the later shift lies nearer the centre of the search. The distance of a shift is ranked by
-``max(|u|, |v|)`` first and by ``|u| + |v|`` second, which gives six ranks:
+are equal and the later shift lies nearer the centre of the search. The
+distance of a shift is ranked by ``max(|u|, |v|)`` first and by
+``|u| + |v|`` second, which gives six ranks:
 
 ====  ======================================================================  ================================
 rank  shifts                                                                  ``max(|u|, |v|)``, ``|u| + |v|``

@@ -1,4 +1,4 @@
-r122 to r130: release 1.6, reference chips without texture
+r122 to r133: release 1.6, reference chips without texture
 ==========================================================
 
 Release 1.6 is a new implementation of release 1.5 (commit 729c89a, release
@@ -246,5 +246,40 @@ On the sign-off's own database, extraction and constraints at SS
 field), the count's adder +104.2 ps, and the transfer address into
 ``hold_q`` +171.5 ps of its bound of one core period.
 
-The release run, the clean clone's ``make final`` and ``make signoff`` and
-CI follow on the release commit.
+Release run, clean clone and CI (r131 to r133)
+----------------------------------------------
+
+r131, ``signoff run signoff/mahaleb_ccd.toml --release -j 8`` on the
+release commit db64568, 60.4 minutes::
+
+    PASS  faults       22 of 22 items passed, 794 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=0.008264 hold_slack_ns=0.006366 ...
+    SIGNOFF PASS mahaleb_ccd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal r130's; the mutants check drew the same survivors.
+
+r132, a clean clone of db64568 with an empty HOME: ``make final`` at 8
+threads rebuilt the layout in 10.2 minutes, its DEF and GDS byte-equal to
+the project's build, while r131 ran; then ``make signoff``, started once
+r131 had ended, exit 0 in 60.8 minutes::
+
+    PASS  faults       22 of 22 items passed, 656 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mahaleb_ccd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    make signoff rc=0
+
+with every project check after it passed: floorplan rules on the three
+DEFs, the spare check and its bad inputs, the clock report, worst paths,
+the refinement cases, scan shift (14,707 flops in 16 chains), reset X on
+RTL and netlist, the RTL checks from a random start, equivalence (37 s),
+the duty count, the flow figures, the hand-off views and their checks
+(models within -0.82, +0.60 and -0.40 ps; pins 481 of 481) and the
+saturation proof. The lock is not applicable outside the project; r131
+compared it.
+
+r133, ``.ci/run`` in a clean clone of db64568 with an empty HOME
+(``env -i``), beside r131: ``make ci`` passed 11 steps of 11 in 43.0
+minutes, and its ``make final`` built a DEF and GDS byte-equal to the
+project's build (SHA-256 bb80ad88... and f8183a24...). The clones were
+removed afterwards.

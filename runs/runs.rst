@@ -107,6 +107,9 @@ r127   layout, four draws        faba03b      +8.1      0         +6.4    41    
 r128   faults, 21 of 21          792a41c      -         -         -       -         -      -       -
 r129   drive test, scratch       5ed9a0a      -         -         -       -         0      -       -
 r130   sign-off, recorded        5ed9a0a      +8.3      0         +6.4    -         0      96,222  14,535
+r131   1.6 release sign-off      db64568      +8.3      0         +6.4    -         0      96,222  14,535
+r132   clean clone, sign-off     db64568      +8.3      0         +6.4    -         0      96,222  14,535
+r133   CI, empty HOME            db64568      -         -         -       -         -      -       -
 =====  ========================  ===========  ========  ========  ======  ========  =====  ======  ==========
 
 \* synthesis reports its own area figure, which counts cells differently
@@ -231,7 +234,7 @@ reported. r117 and the later rows give the sign-off's figures. r118 is two
 scratch copies of r116's layout, judged by the sign-off's electrical check
 alone. ``runs/signoff.csv`` held the figures of r117 for release 1.5.
 
-Rows r122 to r130 are release 1.6 (run record r122 to r130). r122 ran
+Rows r122 to r133 are release 1.6 (run record r122 to r133). r122 ran
 the locked bench on the RTL before the texture rule in a scratch copy, and
 r126 a scratch copy of the locked bench with the flat chip tiles turned by
 a quarter; r123, r125 and r128 are sign-off runs with ``--only``. r124 and

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.6 | the commit that first lists this row (named in the next commit) | on an axis along which the reference chip has no texture, the correlator's peak search takes only the centre shift and the refinement gives 0, so identical passes register at offset 0 whatever the new pass holds just outside the chip; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.5 | recorded sign-off run r130 of `signoff/mahaleb_ccd.toml`: SIGNOFF PASS (29 passed); the release run r131 follows on this commit |
+| 1.6 | db64568 | on an axis along which the reference chip has no texture, the correlator's peak search takes only the centre shift and the refinement gives 0, so identical passes register at offset 0 whatever the new pass holds just outside the chip; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.5 | release run r131 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r130 |
 | 1.5 | 729c89a | the correlator's sub-pixel refinement gives 0 on an axis where a neighbour's score equals the peak's, so identical passes register at offset 0; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.4 | release run r119 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r117 |
 | 1.4 | 9ceb1e1 | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, in the RTL, and a spare pool with drive (2,172 cells, x4 and x8 drivers in every cluster), on a new layout with the outline, pins, pin order, macro placement and power grid of 1.3 | release run r106 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r105 |
 | 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT as a metal-only ECO on the spares of the 1.3 layout; its function is carried by release 1.4 | recorded run r80 of that commit's `signoff/mahaleb_ccd_eco.toml`: not signed off. Timing met (setup +10.4 ps, hold +8.1 ps); 60 pins over the slew limit at SS and one over the capacitance limit, on nets that x1 and x2 spares drove across the middle of the logic after the 1.3 pool's buffers there ran out (records r45 to r99). The clean-clone run r86 of f5d43f9 ends SIGNOFF OPEN with electrical the only open check |
@@ -43,8 +43,8 @@ release 1.2, at commit a64493a it rebuilds release 1.0 and applies the
 1.1 ECO to it, at commit 9ceb1e1 it builds and signs off release 1.4, and
 at commit 729c89a release 1.5. The release 1.6 figures below come from the
 recorded sign-off run r130 of the layout of run r127 (commit faba03b, built
-again byte for byte at each later commit), on which the release run r131
-follows; those of release 1.5 from its recorded run r117, and those of
+again byte for byte at each later commit), which the release run r131
+repeated; those of release 1.5 from its recorded run r117, and those of
 release 1.3.1 from its run r80.
 
 ## Targets and results
@@ -88,7 +88,7 @@ records r45 to r99.
 | cells | about 76,000 | 82,721 synthesized, 95,627 placed | 82,842, 96,222 | recorded |
 | coverage | 90% lines and branches | 99.35%, 98.52% | 99.36%, 98.55% | met |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20), survivors 5, 17, 21 | 86.7% (26 of 30), 95% (19 of 20), survivors 5, 17, 20, 21 and 106 (control) | met |
-| planted faults | each fails its check | 16 of 16 (the refinement's two by the bench's `errors` run) | 21 of 21 in r130 (the texture rule's five by the bench and the refinement cases); 22 with the tie rank's | met |
+| planted faults | each fails its check | 16 of 16 (the refinement's two by the bench's `errors` run) | 22 of 22 (r131; the texture rule's five by the bench and the refinement cases, the tie rank's by the refinement cases) | met |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 | met |
 | equivalence, routed netlist against RTL | proved | sign-off equiv passes; proved with X values free | the same | met |
 | timing models against the flat layout | 2 ps | +0.46, +0.54, +0.43 ps | -0.82, +0.60, -0.40 ps | met |
@@ -204,16 +204,21 @@ CI runs the function checks (lock, design, bench, coverage, mutants), the
 refinement cases, the duty count, the flow to the final layout with its
 hand-off views, the early and layout checks of the sign-off, the scan,
 reset X and random-start tests, the equivalence check and the saturation
-proof (11 steps). The CI run and a clean clone's `make final` and `make
-signoff` of the release commit follow it (run record r122 onward); on
-release 1.5's commit 729c89a they passed (runs r120 and r121). The lock is
-not applicable in a clone outside the project; the release run compares
-it.
+proof (11 steps). On the release commit db64568, `make ci` with an empty
+HOME passed 11 steps of 11 in 43.0 minutes (run r133), its DEF and GDS
+byte-equal to the project's build, and in a clean clone of it `make final`
+(10.2 minutes, DEF and GDS byte-equal) and then `make signoff` (60.8
+minutes, started once the release run had ended) passed (run r132):
+SIGNOFF PASS with 29 checks and the record among them, so its figures are
+those of this README, and every project check, bad-input case and hand-off
+check that it runs passed.
+The lock is not applicable in a clone outside the project; the release run
+r131 compared it.
 
 ## Closed and open items
 
-Closed in release 1.6 (recorded sign-off run r130, SIGNOFF PASS; release
-run below): on an axis along which the reference chip has no
+Closed in release 1.6 (commit db64568, release run r131, SIGNOFF PASS): on
+an axis along which the reference chip has no
 texture (each of its lines, or each of its columns, holds one amplitude)
 the correlator's peak search takes only the centre shift and the
 refinement gives 0, so identical passes with a prior of 0 write the valid
@@ -225,7 +230,7 @@ output words) and pass after it (r123). The project's refinement cases
 on an axis with texture, which the locked bench no longer reaches; five
 planted faults of the rule and of the level test fail the bench or those
 cases, and a sixth, the tie rank's surviving mutant, fails those cases
-(r128 and r130 with 21 faults; 22 since commit ca3efb1). The specification gives the rule where the peak
+(r128 and r130 with 21 faults; r131 with 22, all failing their checks). The specification gives the rule where the peak
 search and the refinement are given, and the design review's S1 row and
 Status, the integration notes and this list say what holds now.
 Synthesis keeps the best of four draws, after the first draw of the new
