@@ -480,11 +480,12 @@ its 16 lines holds one amplitude for the pixel axis, each of its 16 columns
 for the line axis) the correlator's peak search takes only the centre
 shift, and the refinement gives 0 on that axis (Mahaleb-CCD specification,
 section Correlator). Two identical passes with a prior of 0 and a reference
-chip without texture along one axis now write the valid knot (0, 0)
-whatever the new pass holds just outside the chip, where release 1.5 gave 0
-only where a neighbour's score equalled the peak's, and otherwise wrote a
-knot up to half a pixel off, or a whole pixel off on saturated amplitudes,
-so that unchanged ground read as changed. Ports, registers, latencies,
+chip without texture along one axis now write a valid knot with 0 on that
+axis whatever the new pass holds just outside the chip, where release 1.5
+gave 0 there only where a neighbour's score equalled the peak's, and
+otherwise wrote up to half a pixel, or a whole pixel on saturated
+amplitudes, so that unchanged ground read as changed. The other axis is
+refined from its scores as before. Ports, registers, latencies,
 throughput, outline, pins, pin order, macro placement, power grid and
 constraints are those of release 1.5; synthesis keeps the best of four
 draws of the netlist. The figures come from the layout of run r127 and its
@@ -551,11 +552,11 @@ Release 1.5 is a new implementation of release 1.4 with one change of
 function: on each axis the correlator's sub-pixel refinement gives 0 where
 a neighbour's score equals the peak's, so that an axis without a single
 peak keeps the whole-pixel shift. Two identical passes with a prior of 0
-and a reference chip without texture along one axis wrote the valid knot
-(0, 0) where the new pass was level on that axis or textured just outside
-the chip on one side only, as in case S1 of the design review, where
-release 1.4 wrote a valid knot half a pixel off; release 1.6 gives (0, 0)
-for every such pass (section Changes from release 1.5). Ports, registers,
+and a reference chip without texture along one axis wrote a valid knot
+with 0 on that axis where the new pass was level on that axis or textured
+just outside the chip on one side only, as in case S1 of the design review,
+where release 1.4 wrote a valid knot half a pixel off. Release 1.6 gives 0
+on that axis for every such pass (section Changes from release 1.5). Ports, registers,
 latencies, throughput, outline, pins, pin order, macro placement, power
 grid and constraints are those of release 1.4. The figures come from the
 layout of run r116 and its recorded sign-off, run r117; those of release

@@ -19,7 +19,7 @@ and pin edges (`doc/floorplan.png`) and the routed layout (`doc/routed.png`).
 
 | release | commit | what | sign-off |
 |---|---|---|---|
-| 1.6 | db64568 | on an axis along which the reference chip has no texture, the correlator's peak search takes only the centre shift and the refinement gives 0, so identical passes register at offset 0 whatever the new pass holds just outside the chip; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.5 | release run r131 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r130 |
+| 1.6 | db64568 | on an axis along which the reference chip has no texture, the correlator's peak search takes only the centre shift and the refinement gives 0, so identical passes keep offset 0 on that axis whatever the new pass holds just outside the chip, and the other axis is refined from its scores as usual; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.5 | release run r131 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r130 |
 | 1.5 | 729c89a | the correlator's sub-pixel refinement gives 0 on an axis where a neighbour's score equals the peak's, so identical passes register at offset 0; on a new layout with the outline, pins, pin order, macro placement and power grid of 1.4 | release run r119 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r117 |
 | 1.4 | 9ceb1e1 | FALLBACK_COUNT, a count of the knots that fell back to the prior in each swath, in the RTL, and a spare pool with drive (2,172 cells, x4 and x8 drivers in every cluster), on a new layout with the outline, pins, pin order, macro placement and power grid of 1.3 | release run r106 of `signoff/mahaleb_ccd.toml` with `--release`: SIGNOFF PASS (30 passed, the record among them); recorded run r105 |
 | 1.3.1 | 83b9ecd (first landed as 6cf364a) | FALLBACK_COUNT as a metal-only ECO on the spares of the 1.3 layout; its function is carried by release 1.4 | recorded run r80 of that commit's `signoff/mahaleb_ccd_eco.toml`: not signed off. Timing met (setup +10.4 ps, hold +8.1 ps); 60 pins over the slew limit at SS and one over the capacitance limit, on nets that x1 and x2 spares drove across the middle of the logic after the 1.3 pool's buffers there ran out (records r45 to r99). The clean-clone run r86 of f5d43f9 ends SIGNOFF OPEN with electrical the only open check |
@@ -218,25 +218,19 @@ r131 compared it.
 ## Closed and open items
 
 Closed in release 1.6 (commit db64568, release run r131, SIGNOFF PASS): on
-an axis along which the reference chip has no
-texture (each of its lines, or each of its columns, holds one amplitude)
-the correlator's peak search takes only the centre shift and the
-refinement gives 0, so identical passes with a prior of 0 write the valid
-knot (0, 0) whatever the new pass holds just outside the chip, and read as
-unchanged. The bench and reference model at their locked text failed on
-the RTL before the change (r122: tile flat chip 0, knot 134 and 2,212
-output words) and pass after it (r123). The project's refinement cases
-(`make refine_cases`) add the line axis of the rule and a level neighbour
-on an axis with texture, which the locked bench no longer reaches; five
-planted faults of the rule and of the level test fail the bench or those
-cases, and a sixth, the tie rank's surviving mutant, fails those cases
-(r128 and r130 with 21 faults; r131 with 22, all failing their checks). The specification gives the rule where the peak
-search and the refinement are given, and the design review's S1 row and
-Status, the integration notes and this list say what holds now.
-Synthesis keeps the best of four draws, after the first draw of the new
-RTL missed the clock at its estimate and left the layout at -5.7 ps (run
-record r122 onward). The layout keeps the outline, pins, pin order, macro
-placement and power grid, with every limit met.
+an axis along which the reference chip has no texture (each of its lines,
+or each of its columns, holds one amplitude) the correlator's peak search
+takes only the centre shift and the refinement gives 0, so identical passes
+with a prior of 0 write 0 on that axis whatever the new pass holds just
+outside the chip. The other axis is refined from its scores as usual. The
+locked bench holds the rule on the pixel axis, and the project's refinement
+cases (`make refine_cases`) hold it on the line axis, together with a level
+neighbour on an axis with texture. The five planted faults of the rule,
+the two of the level test and the one of the tie rank's line distance each
+fail the bench or those cases (release run r131). Synthesis keeps
+the best of four draws of the netlist by its estimate. The layout keeps the
+outline, pins, pin order, macro placement and power grid, with every limit
+met.
 
 Release 1.5 (commit 729c89a, release run r119, SIGNOFF PASS) closed the
 refinement's level rule, the read latency's listing as not measured by the
